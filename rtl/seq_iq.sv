@@ -143,6 +143,8 @@ module seq_iq (
     for (genvar h = 0; h < 2; h++) begin : half
       seq_sram_2p memory (
         .clk          (clk),
+        .reset        (reset),
+        .scan_en      (scan_en),
         .read_enable  (bank_read[b]),
         .read_address (read_pointer[6:1]),
         .read_data    (bank_read_word[b][64*h +: 64]),

@@ -622,6 +622,8 @@ module seq_scoreboard (
     for (genvar s = 0; s < 8; s++) begin : segment
       seq_sram_2p bank (
         .clk          (clk),
+        .reset        (reset),
+        .scan_en      (scan_en),
         .read_enable  (read_enable[o]),
         .read_address (read_address[o]),
         .read_data    (bank_read_data[o][s]),
