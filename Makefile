@@ -251,6 +251,12 @@ check-floorplan-selftest: $(PLACED).def
 	    echo "the floorplan check passed a macro turned by R90"; exit 1; fi
 	grep '^FAIL macro_orientation' $(BUILD)/selftest/check.log
 	@echo "the floorplan check failed on a macro turned by R90, as it must"
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 111780 ) ;/' $(PLACED).def > $(BUILD)/selftest/taller.def
+	! cmp -s $(PLACED).def $(BUILD)/selftest/taller.def
+	if INPUT_DEF=$(BUILD)/selftest/taller.def $(PNR) scripts/check_floorplan.tcl > $(BUILD)/selftest/outline.log 2>&1; then \
+	    echo "the floorplan check passed a die four rows taller than the frozen outline"; exit 1; fi
+	grep '^FAIL outline' $(BUILD)/selftest/outline.log
+	@echo "the floorplan check failed on a die taller than the frozen outline, as it must"
 
 # scan shift through every chain of the final netlist, with cell models written from the Liberty files
 SCAN_DIR = $(BUILD)/scan

@@ -161,9 +161,10 @@ set eco_hold_margin 10
 # fill: plain fillers, since decap cells placed after routing can break spacing to the wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# floorplan targets held by the own check; revision 2 raised the synthesized size in the frozen outline
-set utilization_target 55.0
-set utilization_tolerance 4.0
+# outline frozen at RTL freeze, sized by the starting utilization of the specification
+set frozen_die_width 270.054
+set frozen_die_height 110.700
+set starting_utilization 46.0
 
 # clock and threshold voltage targets held by the own checks
 set port_register_window 30.0

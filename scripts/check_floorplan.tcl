@@ -46,11 +46,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization: cells and macros over the core
+# outline frozen at RTL freeze
+set die_dx [um [$die dx]]
+set die_dy [um [$die dy]]
+verdict outline [expr {abs($die_dx - $frozen_die_width) < 0.0005 && abs($die_dy - $frozen_die_height) < 0.0005}] \
+    [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" $die_dx $die_dy $frozen_die_width $frozen_die_height]
+
+# utilization: cells and macros over the core, a figure against the starting utilization
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core), plan %.0f +- %.0f%%" \
-        $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+puts [format "FIGURE utilization: %.1f%% (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core), starting utilization %.0f%%" \
+    $utilization $cell_area $macro_area $core_area $starting_utilization]
 
 # macros: count, orientation, rows flush with the core edges
 verdict macro_count [expr {[llength $macros] == 20}] "[llength $macros] macros of 20"
