@@ -9,10 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# each SRAM clock pin gets a buffer of its own at the row nearest to it, before the tree is built. The tree
-# builder then balances the buffer inputs with the register clock pins, where it would otherwise give the SRAMs a
-# tree of their own. The pins lie up to 28 um from the rows, and one buffer for both pins of a macro broke the
-# slew limit there.
+# the clock gate of each SRAM port moves to the row nearest to its pin and is sized to drive the pin alone. The
+# pins lie up to 28 um from the rows. Behind a gate placed near its enable logic and a buffer at the pin, the tree
+# builder clocked the macros 35 ps after the registers; with the gate at the pin they come within 10 ps.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
@@ -26,12 +25,17 @@ foreach inst [$block getInsts] {
     }
     foreach name $macro_clock_pins {
         set pin [$inst findITerm $name]
-        if {[$pin getNet] ne $clock_net} { error "[$inst getName]/$name is not on the clock net" }
+        set gate [lindex [lmap term [[$pin getNet] getITerms] {
+            expr {[$term isOutputSignal] ? [$term getInst] : [continue]}
+        }] 0]
+        if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_net} {
+            error "[$inst getName]/$name is not behind a clock gate on the clock net"
+        }
         set pin_box [$pin getBBox]
         set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-        set label [string map {. _ \[ _ \] _ \\ {}} [$inst getName]]_$name
-        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins "[$inst getName]/$name"] \
-            -location [list $x $y] -buffer_name clkbuf_macro_$label -net_name clknet_macro_$label
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        $gate setLocation [expr {round(($x - $macro_clock_gate_offset) * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
     }
 }
 detailed_placement

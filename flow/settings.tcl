@@ -123,7 +123,9 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 50
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate ICGx3_ASAP7_75t_L
+# half the gate's width, so that its middle lies under the pin
+set macro_clock_gate_offset 0.5
 
 # timing repair. The hold margins cover sign-off's own extraction and its choice of the port budgets' reference
 # register, which it makes for each corner alone: ports came out up to 6.5 ps worse there than in the flow.
