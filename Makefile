@@ -182,6 +182,28 @@ bus-plan-selftest: | $(LIB_FILES)
 	tail -n 1 $(BUS_SELFTEST_DIR)/bus_plan.txt | grep -x '[0-9]* passed, [1-9][0-9]* failed'
 	@echo "the bus plan failed at a 900 ps period, as it must"
 
+# setup at SS and hold at FF at every clock gate's enable, and the worst path of each
+gate-enables: $(FAST_LIB_FILES) | $(LIB_FILES)
+	@mkdir -p $(REPORT_DIR)
+	INPUT_DB=$(REPORT_DB) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(REPORT_DIR)/gate_enable_path.rpt \
+	    $(PNR) scripts/gate_enables.tcl
+
+# the same layout at a 700 ps period, at which the enables must miss setup
+GATE_SELFTEST_DIR = $(BUILD)/selftest/gate_enables
+
+gate-enables-selftest: $(FAST_LIB_FILES) | $(LIB_FILES)
+	rm -rf $(GATE_SELFTEST_DIR)
+	mkdir -p $(GATE_SELFTEST_DIR)
+	cp constraints/pungwe_seq_common.sdc $(GATE_SELFTEST_DIR)/
+	sed 's/-period 1176 /-period 700 /' $(FUNC_SDC) > $(GATE_SELFTEST_DIR)/short_period.sdc
+	! cmp -s $(FUNC_SDC) $(GATE_SELFTEST_DIR)/short_period.sdc
+	if INPUT_DB=$(REPORT_DB) SDC_FILE=$(GATE_SELFTEST_DIR)/short_period.sdc \
+	    REPORT_FILE=$(GATE_SELFTEST_DIR)/gate_enable_path.rpt $(PNR) scripts/gate_enables.tcl \
+	    > $(GATE_SELFTEST_DIR)/gate_enables.log 2>&1; then \
+	    echo "the clock gate enables passed at a 700 ps period"; exit 1; fi
+	grep '^FAIL setup' $(GATE_SELFTEST_DIR)/gate_enables.log
+	@echo "the clock gate enables failed at a 700 ps period, as it must"
+
 # scan_en to every SE pin in shift mode, on the latest database unless told
 scan-enable-report: $(FAST_LIB_FILES) | $(LIB_FILES)
 	INPUT_DB=$(REPORT_DB) SDC_FILE=$(SHIFT_SDC) $(PNR) scripts/scan_enable_report.tcl
@@ -222,7 +244,7 @@ bench-selftest:
 # sign-off: the whole run, and the timing groups alone between layouts. Both read the files that the
 # configuration names under build/, so they judge the default build folder
 # the sign-off command, then the project's own checks of what it does not measure; both always run
-OWN_CHECKS = check-floorplan scan-sim xcheck clock-report vt-share bus-plan scan-enable-report handoff-check
+OWN_CHECKS = check-floorplan scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check
 
 own-checks: $(OWN_CHECKS)
 

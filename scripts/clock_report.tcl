@@ -76,7 +76,31 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
     if {[get_property $pin is_clock]} { lappend port_registers [get_full_name [get_cells -of_objects $pin]] }
 }
 set port_registers [lsort -unique $port_registers]
-puts "[llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, [llength $port_registers] port registers"
+
+# tree structure: clock gates, and the cells between the clock port and each sink
+set clock_port_net [[$block findBTerm clk] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+}
+set depths {}
+foreach pin [concat $registers $macro_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set depth 0
+    while {$net ne $clock_port_net} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst]; break }
+        }
+        if {$driver eq "" || [incr depth] > 40} { error "no path from clk to [get_full_name $pin]" }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    lappend depths $depth
+}
+puts "[llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, $gates clock gates"
+puts "tree depth in cells from clk to a sink: [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths]"
+puts "[llength $port_registers] port registers"
 
 set passed 0
 set failed 0
