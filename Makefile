@@ -38,7 +38,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-selftest picture model ci-flow equiv tool-check FORCE
 .PHONY: cts route gds final layout-picture signoff slack clock-report vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
-.PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest
+.PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
@@ -211,6 +211,41 @@ hold-buffers: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_2_repair.odb $(FAST_LIB_FILE
 	    sed -n '/^database:/,$$p' $(LOG_DIR)/hold_buffers_$$stage.log | grep -v '^\[' > $(REPORT_DIR)/hold_buffers_$$stage.txt; \
 	    cat $(REPORT_DIR)/hold_buffers_$$stage.txt; \
 	done
+
+# cells of a synthesized netlist by unit and cause, with their Liberty area
+ATTRIBUTION_NETLIST ?= $(NETLIST)
+ATTRIBUTION = python3 scripts/cell_attribution.py $(CELL_LIBS) $(MACRO_LIBS)
+
+cell-attribution: $(ATTRIBUTION_NETLIST)
+	@mkdir -p $(REPORT_DIR)
+	$(ATTRIBUTION) --netlist $(ATTRIBUTION_NETLIST) --out $(REPORT_DIR)/cell_attribution.txt \
+	    --csv $(REPORT_DIR)/cell_attribution.csv
+
+# a small netlist with a known answer, then copies of it with a cell that no Liberty file holds, with its
+# last instance cut short, and with nothing in it, each of which must fail
+ATTRIBUTION_SELFTEST_DIR = $(BUILD)/selftest/attribution
+ATTRIBUTION_CASE = tests/cases/attribution_small.v
+
+cell-attribution-selftest:
+	rm -rf $(ATTRIBUTION_SELFTEST_DIR)
+	mkdir -p $(ATTRIBUTION_SELFTEST_DIR)
+	$(ATTRIBUTION) --netlist $(ATTRIBUTION_CASE) --csv $(ATTRIBUTION_SELFTEST_DIR)/small.csv > $(ATTRIBUTION_SELFTEST_DIR)/small.txt
+	@for line in 'tab,storage flop,2' 'tab,clock gate,1' 'tab,hold multiplexer,2' 'rd,read multiplexer,1' \
+	    'rd,inverter at flop output,2' 'ports,inverter at flop output,1' 'ports,buffer,1' 'total,other logic,2'; do \
+	    grep -q "^unit,$$line," $(ATTRIBUTION_SELFTEST_DIR)/small.csv || { echo "small netlist: no row $$line"; exit 1; }; \
+	done
+	sed 's/^  AO22x1_ASAP7_75t_L _007_/  AO22x7_ASAP7_75t_L _007_/' $(ATTRIBUTION_CASE) > $(ATTRIBUTION_SELFTEST_DIR)/unknown.v
+	sed '/^  BUFx2_ASAP7_75t_L _009_/,$$!b;/\.Y(/,$$d' $(ATTRIBUTION_CASE) > $(ATTRIBUTION_SELFTEST_DIR)/truncated.v
+	: > $(ATTRIBUTION_SELFTEST_DIR)/empty.v
+	diff $(ATTRIBUTION_CASE) $(ATTRIBUTION_SELFTEST_DIR)/unknown.v | grep -c '^[<>]' | grep -qx 2
+	tail -n 1 $(ATTRIBUTION_SELFTEST_DIR)/truncated.v | grep -qx '  BUFx2_ASAP7_75t_L _009_ ('
+	@for case in 'unknown:no Liberty area' 'truncated:ends inside a statement' 'empty:empty netlist'; do \
+	    name=$${case%%:*}; log=$(ATTRIBUTION_SELFTEST_DIR)/$$name.log; \
+	    if $(ATTRIBUTION) --netlist $(ATTRIBUTION_SELFTEST_DIR)/$$name.v > $$log 2>&1; then \
+	        echo "the attribution passed the $$name netlist"; exit 1; fi; \
+	    grep "^cell attribution: FAIL .*$${case#*:}" $$log || { cat $$log; exit 1; }; \
+	done
+	@echo "the attribution failed on each bad netlist, as it must"
 
 # the testbench against a behavioural stand-in of the block: clean, with one fault at a time, and in
 # copies of the testbench with one bench rule broken

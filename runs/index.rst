@@ -18,6 +18,7 @@ r07 `r07-scan-hold`_       final layout   +53.2      0        +10.1 (FF) 0      
 r08 `r08-revision-2`_      whole sign-off +86.6      0        +8.7 (FF)  0        0   11,425
 r09 `r09-release`_         SIGNOFF PASS   +86.6      0        +8.7 (FF)  0        0   11,425
 r10 `r09-release`_         release, PASS  +86.6      0        +8.7 (FF)  0        0   11,425
+r11 `r11-attribution`_     r09 netlist    n/a        n/a      n/a        n/a      n/a 9,377 (synth)
 === ====================== ============== ========== ======== ========== ======== === ==========
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -29,3 +30,4 @@ r10 `r09-release`_         release, PASS  +86.6      0        +8.7 (FF)  0      
 .. _r07-scan-hold: r07-scan-hold.rst
 .. _r08-revision-2: r08-revision-2.rst
 .. _r09-release: r09-release.rst
+.. _r11-attribution: r11-attribution.rst
