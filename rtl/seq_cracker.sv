@@ -116,12 +116,17 @@ module seq_cracker (
 
   // configuration registers, written as the packet leaves decode so that the next instruction reads the new value
   logic [63:0] predicate [16];
+  logic [63:0] predicate_data;
   logic [10:0] control;
   logic        config_valid;
   logic        control_write;
+  logic        control_clk;
 
   assign config_valid = decode_valid & is_config;
   assign control_write = config_valid & (decode_word[27:24] == 4'd1);
+
+  // the gates open in reset, which loads every predicate register with all ones from this one bus
+  assign predicate_data = reset ? {64{1'b1}} : scalar;
 
   for (genvar r = 0; r < 16; r++) begin : predicate_register
     logic        write;
@@ -139,20 +144,24 @@ module seq_cracker (
     );
 
     always_ff @(posedge register_clk) begin
-      if (reset) begin
-        value <= {64{1'b1}};
-      end else begin
-        value <= scalar;
-      end
+      value <= predicate_data;
     end
 
     assign predicate[r] = value;
   end
 
-  always_ff @(posedge clk) begin
+  seq_clock_gate control_gate (
+    .clk        (clk),
+    .enable     (control_write),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       control <= 11'd0;
-    end else if (control_write) begin
+    end else begin
       control <= scalar[10:0];
     end
   end

@@ -67,24 +67,31 @@ module seq_egress #(
   assign buffer_push = station_valid[0] && !(output_free && buffer_empty);
   assign output_load = output_free && (!buffer_empty || station_valid[0]);
 
-  logic buffer_clock;
+  // each entry has its own gate, opened by any station micro-op at the tail. A micro-op that goes straight to the
+  // output register also writes the tail entry, which is free then and is written again before it is read
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : buffer_entry
+    logic         entry_clock;
+    logic         pair;
+    logic [179:0] uop0;
+    logic [179:0] uop1;
 
-  seq_clock_gate buffer_gate (
-    .clk        (clk),
-    .enable     (buffer_push),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (buffer_clock)
-  );
+    seq_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (station_valid[0] && buffer_tail == POINTER_WIDTH'(i)),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
 
-  always_ff @(posedge buffer_clock) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (buffer_push && buffer_tail == POINTER_WIDTH'(i)) begin
-        buffer_pair[i] <= station_valid[1];
-        buffer_uop0[i] <= station_uop0;
-        buffer_uop1[i] <= station_uop1;
-      end
+    always_ff @(posedge entry_clock) begin
+      pair <= station_valid[1];
+      uop0 <= station_uop0;
+      uop1 <= station_uop1;
     end
+
+    assign buffer_pair[i] = pair;
+    assign buffer_uop0[i] = uop0;
+    assign buffer_uop1[i] = uop1;
   end
 
   always_ff @(posedge clk) begin

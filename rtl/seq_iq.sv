@@ -158,29 +158,66 @@ module seq_iq (
 
   assign read_word = bank_read_word[read_bank];
 
-  // ordering-index side array, written and read with the queue
-  logic [4:0] side_index [ENTRIES];
-  logic [6:0] side_second;
-  logic       side_clk;
+  // ordering-index side array, written and read with the queue: one write bus for the even entries and one for the
+  // odd, each entry behind its own gate
+  logic [4:0]  side_index [ENTRIES];
+  logic [4:0]  even_index;
+  logic [4:0]  odd_index;
+  logic        even_first;
+  logic        even_second;
+  logic        odd_write;
+  logic [63:0] pointer_pair;
+  logic [63:0] previous_pair;
 
-  assign side_second = write_pointer[6:0] + 7'd1;
+  assign even_index = write_pointer[0] ? slot_index1 : slot_index0;
+  assign odd_index = write_pointer[0] ? slot_index0 : slot_index1;
 
-  seq_clock_gate side_gate (
-    .clk        (clk),
-    .enable     (|write_valid),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (side_clk)
-  );
+  // the enables take the slot valids, not the writes, so a bypassed transfer also writes its two entries; the queue
+  // is empty then, and both entries are written again before they are read
+  assign even_first = slot_valid[0] & ~write_pointer[0];
+  assign even_second = slot_valid[1] & write_pointer[0];
+  assign odd_write = write_pointer[0] ? slot_valid[0] : slot_valid[1];
 
-  always_ff @(posedge side_clk) begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      if (write_valid[0] && write_pointer[6:0] == 7'(k)) begin
-        side_index[k] <= slot_index0;
-      end else if (write_valid[1] && side_second == 7'(k)) begin
-        side_index[k] <= slot_index1;
-      end
+  always_comb begin
+    for (int j = 0; j < ENTRIES / 2; j++) begin
+      pointer_pair[j] = write_pointer[6:1] == 6'(j);
     end
+  end
+
+  assign previous_pair = {pointer_pair[62:0], pointer_pair[63]};
+
+  for (genvar j = 0; j < ENTRIES / 2; j++) begin : side_pair
+    logic       even_clk;
+    logic       odd_clk;
+    logic [4:0] even_entry;
+    logic [4:0] odd_entry;
+
+    seq_clock_gate even_gate (
+      .clk        (clk),
+      .enable     ((even_first & pointer_pair[j]) | (even_second & previous_pair[j])),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (even_clk)
+    );
+
+    seq_clock_gate odd_gate (
+      .clk        (clk),
+      .enable     (odd_write & pointer_pair[j]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_entry <= even_index;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_entry <= odd_index;
+    end
+
+    assign side_index[2 * j] = even_entry;
+    assign side_index[2 * j + 1] = odd_entry;
   end
 
   // read stage

@@ -34,10 +34,11 @@ module seq_report (
     end
   end
 
+  // the words have no reset and must hold through one, so these two gates are kept shut in reset
   seq_clock_gate report_gate0 (
     .clk        (clk),
     .enable     (report_load[0]),
-    .reset      (reset),
+    .reset      (1'b0),
     .test_enable(scan_en),
     .gated_clk  (report_clock0)
   );
@@ -45,22 +46,17 @@ module seq_report (
   seq_clock_gate report_gate1 (
     .clk        (clk),
     .enable     (report_load[1]),
-    .reset      (reset),
+    .reset      (1'b0),
     .test_enable(scan_en),
     .gated_clk  (report_clock1)
   );
 
-  // the gates open in reset, and the words must hold through it
   always_ff @(posedge report_clock0) begin
-    if (!reset) begin
-      report_data0 <= station_data0;
-    end
+    report_data0 <= station_data0;
   end
 
   always_ff @(posedge report_clock1) begin
-    if (!reset) begin
-      report_data1 <= station_data1;
-    end
+    report_data1 <= station_data1;
   end
 
   assign in_cpl_valid = report_valid;
