@@ -109,9 +109,10 @@ module seq_completion (
   assign free_index0 = arrival_tag0[5:0];
   assign free_index1 = arrival_tag1[5:0];
 
-  // completion bus station
-  logic [4:0] done_order0;
-  logic [4:0] done_order1;
+  // completion bus station; the ordering index is held inverted so that the release register copies it without
+  // inverters
+  logic [4:0] done_order0_n;
+  logic [4:0] done_order1_n;
   logic       station_clock;
 
   seq_clock_gate station_gate (
@@ -134,8 +135,8 @@ module seq_completion (
     done_slice1 <= flight_slice1;
     done_segments0 <= flight_segments0;
     done_segments1 <= flight_segments1;
-    done_order0 <= flight_order0;
-    done_order1 <= flight_order1;
+    done_order0_n <= ~flight_order0;
+    done_order1_n <= ~flight_order1;
   end
 
   always_ff @(posedge clk) begin
@@ -161,8 +162,8 @@ module seq_completion (
   end
 
   always_ff @(posedge clk) begin
-    release_index0 <= done_order0;
-    release_index1 <= done_order1;
+    release_index0 <= ~done_order0_n;
+    release_index1 <= ~done_order1_n;
   end
 
   // report station at mid-length, on the way to the west edge

@@ -40,13 +40,13 @@ module seq_cracker (
   // decode register
   logic        decode_valid;
   logic        decode_phase;
-  logic [95:6] decode_upper;
+  logic [95:6] decode_upper_n;
   logic [3:0]  decode_lower;
   // bits 5:4 are not stored
   /* verilator lint_off UNUSEDSIGNAL */
   logic [95:0] decode_word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] decode_sequence;
+  logic [31:0] decode_sequence_n;
   logic [4:0]  decode_index;
   logic [3:0]  column_select;
   logic        decode_clk;
@@ -103,21 +103,24 @@ module seq_cracker (
     .gated_clk  (decode_clk)
   );
 
-  // the column predicate number is chosen on the way in, to take the class decode out of the predicate read
+  // the column predicate number is chosen on the way in, to take the class decode out of the predicate read.
+  // the word and the sequence tag are held inverted, as are the predicates and control, so that the registers that
+  // copy them take the inverted outputs of these flops without inverters
   always_ff @(posedge decode_clk) begin
-    decode_upper <= fetch_word[95:6];
+    decode_upper_n <= ~fetch_word[95:6];
     decode_lower <= fetch_word[3:0];
-    decode_sequence <= fetch_word[127:96];
+    decode_sequence_n <= ~fetch_word[127:96];
     decode_index <= fetch_index;
     column_select <= (fetch_word[31:28] == CLASS_OUTER) ? fetch_word[19:16] : fetch_word[15:12];
   end
 
-  assign decode_word = {decode_upper, 2'b00, decode_lower};
+  assign decode_word = {~decode_upper_n, 2'b00, decode_lower};
 
   // configuration registers, written as the packet leaves decode so that the next instruction reads the new value
   logic [63:0] predicate [16];
   logic [63:0] predicate_data;
   logic [10:0] control;
+  logic [10:0] control_n;
   logic        config_valid;
   logic        control_write;
   logic        control_clk;
@@ -125,13 +128,13 @@ module seq_cracker (
   assign config_valid = decode_valid & is_config;
   assign control_write = config_valid & (decode_word[27:24] == 4'd1);
 
-  // the gates open in reset, which loads every predicate register with all ones from this one bus
-  assign predicate_data = reset ? {64{1'b1}} : scalar;
+  // the gates open in reset, which sets every predicate to all ones from this one bus
+  assign predicate_data = reset ? {64{1'b0}} : ~scalar;
 
   for (genvar r = 0; r < 16; r++) begin : predicate_register
     logic        write;
     logic        register_clk;
-    logic [63:0] value;
+    logic [63:0] value_n;
 
     assign write = config_valid & (decode_word[27:24] == 4'd0) & (decode_word[3:0] == 4'(r));
 
@@ -144,10 +147,10 @@ module seq_cracker (
     );
 
     always_ff @(posedge register_clk) begin
-      value <= predicate_data;
+      value_n <= predicate_data;
     end
 
-    assign predicate[r] = value;
+    assign predicate[r] = ~value_n;
   end
 
   seq_clock_gate control_gate (
@@ -160,11 +163,13 @@ module seq_cracker (
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      control <= 11'd0;
+      control_n <= {11{1'b1}};
     end else begin
-      control <= scalar[10:0];
+      control_n <= ~scalar[10:0];
     end
   end
+
+  assign control = ~control_n;
 
   // predicate read
   logic [63:0] column_predicate;
@@ -309,7 +314,7 @@ module seq_cracker (
 
   always_ff @(posedge lane0_clk) begin
     dec_uop0 <= uop_next0;
-    dec_sequence <= decode_sequence;
+    dec_sequence <= ~decode_sequence_n;
     dec_order_index <= is_memory ? decode_index : 5'd0;
   end
 

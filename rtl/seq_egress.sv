@@ -19,10 +19,11 @@ module seq_egress #(
   localparam int POINTER_WIDTH = $clog2(BUFFER_DEPTH);
   localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
-  // bus station at mid-length
+  // bus station at mid-length; the station and output registers hold the complement, so that each D pin takes the
+  // inverted output of the register before it and the port is driven from the output register without an inverter
   logic [1:0]   station_valid;
-  logic [179:0] station_uop0;
-  logic [179:0] station_uop1;
+  logic [179:0] station_uop0_n;
+  logic [179:0] station_uop1_n;
   logic         station_clock;
 
   seq_clock_gate station_gate (
@@ -34,8 +35,8 @@ module seq_egress #(
   );
 
   always_ff @(posedge station_clock) begin
-    station_uop0 <= issue_uop0;
-    station_uop1 <= issue_uop1;
+    station_uop0_n <= ~issue_uop0;
+    station_uop1_n <= ~issue_uop1;
   end
 
   always_ff @(posedge clk) begin
@@ -85,8 +86,8 @@ module seq_egress #(
 
     always_ff @(posedge entry_clock) begin
       pair <= station_valid[1];
-      uop0 <= station_uop0;
-      uop1 <= station_uop1;
+      uop0 <= ~station_uop0_n;
+      uop1 <= ~station_uop1_n;
     end
 
     assign buffer_pair[i] = pair;
@@ -111,8 +112,8 @@ module seq_egress #(
   end
 
   // east output registers
-  logic [179:0] output_uop0;
-  logic [179:0] output_uop1;
+  logic [179:0] output_uop0_n;
+  logic [179:0] output_uop1_n;
   logic         output_clock;
 
   seq_clock_gate output_gate (
@@ -125,11 +126,11 @@ module seq_egress #(
 
   always_ff @(posedge output_clock) begin
     if (buffer_empty) begin
-      output_uop0 <= station_uop0;
-      output_uop1 <= station_uop1;
+      output_uop0_n <= station_uop0_n;
+      output_uop1_n <= station_uop1_n;
     end else begin
-      output_uop0 <= buffer_uop0[buffer_head];
-      output_uop1 <= buffer_uop1[buffer_head];
+      output_uop0_n <= ~buffer_uop0[buffer_head];
+      output_uop1_n <= ~buffer_uop1[buffer_head];
     end
   end
 
@@ -155,8 +156,8 @@ module seq_egress #(
   end
 
   assign uop_valid = reset ? 2'b00 : output_valid;
-  assign uop_data0 = output_uop0;
-  assign uop_data1 = output_uop1;
+  assign uop_data0 = ~output_uop0_n;
+  assign uop_data1 = ~output_uop1_n;
 
   buffer_bound : assert property (
     @(posedge clk) disable iff (reset)

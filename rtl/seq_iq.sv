@@ -28,7 +28,7 @@ module seq_iq (
 
   // sources of the next instruction for decode, oldest first: held slot 1, queue read, port register
   logic         held_valid;
-  logic [127:0] held_word;
+  logic [127:0] held_word_n;
   logic [4:0]   held_index;
   logic         read_valid;
   logic         read_bank;
@@ -46,7 +46,7 @@ module seq_iq (
 
   always_comb begin
     if (held_valid) begin
-      fetch_word = held_word;
+      fetch_word = ~held_word_n;
       fetch_index = held_index;
     end else if (read_valid) begin
       fetch_word = read_word;
@@ -65,7 +65,7 @@ module seq_iq (
   // the read is started only when its word can be taken or parked in the output register of its bank
   assign read_start = ~queue_empty & (~read_valid | take_read);
 
-  // held slot 1 of a bypassed transfer
+  // held slot 1 of a bypassed transfer, inverted so that it copies the port register without inverters
   logic held_load;
   logic held_clk;
 
@@ -90,7 +90,7 @@ module seq_iq (
   );
 
   always_ff @(posedge held_clk) begin
-    held_word <= slot_word1;
+    held_word_n <= ~slot_word1;
     held_index <= slot_index1;
   end
 

@@ -21,8 +21,8 @@ module seq_report (
 
   // west output registers
   logic [1:0]   report_valid;
-  logic [121:0] report_data0;
-  logic [121:0] report_data1;
+  logic [121:0] report_data0_n;
+  logic [121:0] report_data1_n;
   logic         report_clock0;
   logic         report_clock1;
 
@@ -52,15 +52,16 @@ module seq_report (
   );
 
   always_ff @(posedge report_clock0) begin
-    report_data0 <= station_data0;
+    report_data0_n <= ~station_data0;
   end
 
   always_ff @(posedge report_clock1) begin
-    report_data1 <= station_data1;
+    report_data1_n <= ~station_data1;
   end
 
   assign in_cpl_valid = report_valid;
-  assign in_cpl_data0 = report_data0;
-  assign in_cpl_data1 = report_data1;
+  // the words are held inverted, so that the ports are driven from the registers without an inverter
+  assign in_cpl_data0 = ~report_data0_n;
+  assign in_cpl_data1 = ~report_data1_n;
 
 endmodule
