@@ -19,10 +19,11 @@ module seq_egress #(
   localparam int POINTER_WIDTH = $clog2(BUFFER_DEPTH);
   localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
-  // bus station at mid-length
+  // bus station at mid-length; the station and output registers hold the complement, so that each D pin takes the
+  // inverted output of the register before it and the port is driven from the output register without an inverter
   logic [1:0]   station_valid;
-  logic [179:0] station_uop0;
-  logic [179:0] station_uop1;
+  logic [179:0] station_uop0_n;
+  logic [179:0] station_uop1_n;
   logic         station_clock;
 
   seq_clock_gate station_gate (
@@ -34,8 +35,8 @@ module seq_egress #(
   );
 
   always_ff @(posedge station_clock) begin
-    station_uop0 <= issue_uop0;
-    station_uop1 <= issue_uop1;
+    station_uop0_n <= ~issue_uop0;
+    station_uop1_n <= ~issue_uop1;
   end
 
   always_ff @(posedge clk) begin
@@ -67,24 +68,31 @@ module seq_egress #(
   assign buffer_push = station_valid[0] && !(output_free && buffer_empty);
   assign output_load = output_free && (!buffer_empty || station_valid[0]);
 
-  logic buffer_clock;
+  // each entry has its own gate, opened by any station micro-op at the tail. A micro-op that goes straight to the
+  // output register also writes the tail entry, which is free then and is written again before it is read
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : buffer_entry
+    logic         entry_clock;
+    logic         pair;
+    logic [179:0] uop0;
+    logic [179:0] uop1;
 
-  seq_clock_gate buffer_gate (
-    .clk        (clk),
-    .enable     (buffer_push),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (buffer_clock)
-  );
+    seq_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (station_valid[0] && buffer_tail == POINTER_WIDTH'(i)),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
 
-  always_ff @(posedge buffer_clock) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (buffer_push && buffer_tail == POINTER_WIDTH'(i)) begin
-        buffer_pair[i] <= station_valid[1];
-        buffer_uop0[i] <= station_uop0;
-        buffer_uop1[i] <= station_uop1;
-      end
+    always_ff @(posedge entry_clock) begin
+      pair <= station_valid[1];
+      uop0 <= ~station_uop0_n;
+      uop1 <= ~station_uop1_n;
     end
+
+    assign buffer_pair[i] = pair;
+    assign buffer_uop0[i] = uop0;
+    assign buffer_uop1[i] = uop1;
   end
 
   always_ff @(posedge clk) begin
@@ -104,8 +112,8 @@ module seq_egress #(
   end
 
   // east output registers
-  logic [179:0] output_uop0;
-  logic [179:0] output_uop1;
+  logic [179:0] output_uop0_n;
+  logic [179:0] output_uop1_n;
   logic         output_clock;
 
   seq_clock_gate output_gate (
@@ -118,11 +126,11 @@ module seq_egress #(
 
   always_ff @(posedge output_clock) begin
     if (buffer_empty) begin
-      output_uop0 <= station_uop0;
-      output_uop1 <= station_uop1;
+      output_uop0_n <= station_uop0_n;
+      output_uop1_n <= station_uop1_n;
     end else begin
-      output_uop0 <= buffer_uop0[buffer_head];
-      output_uop1 <= buffer_uop1[buffer_head];
+      output_uop0_n <= ~buffer_uop0[buffer_head];
+      output_uop1_n <= ~buffer_uop1[buffer_head];
     end
   end
 
@@ -148,8 +156,8 @@ module seq_egress #(
   end
 
   assign uop_valid = reset ? 2'b00 : output_valid;
-  assign uop_data0 = output_uop0;
-  assign uop_data1 = output_uop1;
+  assign uop_data0 = ~output_uop0_n;
+  assign uop_data1 = ~output_uop1_n;
 
   buffer_bound : assert property (
     @(posedge clk) disable iff (reset)

@@ -21,8 +21,8 @@ module seq_report (
 
   // west output registers
   logic [1:0]   report_valid;
-  logic [121:0] report_data0;
-  logic [121:0] report_data1;
+  logic [121:0] report_data0_n;
+  logic [121:0] report_data1_n;
   logic         report_clock0;
   logic         report_clock1;
 
@@ -34,10 +34,11 @@ module seq_report (
     end
   end
 
+  // the words have no reset and must hold through one, so these two gates are kept shut in reset
   seq_clock_gate report_gate0 (
     .clk        (clk),
     .enable     (report_load[0]),
-    .reset      (reset),
+    .reset      (1'b0),
     .test_enable(scan_en),
     .gated_clk  (report_clock0)
   );
@@ -45,26 +46,22 @@ module seq_report (
   seq_clock_gate report_gate1 (
     .clk        (clk),
     .enable     (report_load[1]),
-    .reset      (reset),
+    .reset      (1'b0),
     .test_enable(scan_en),
     .gated_clk  (report_clock1)
   );
 
-  // the gates open in reset, and the words must hold through it
   always_ff @(posedge report_clock0) begin
-    if (!reset) begin
-      report_data0 <= station_data0;
-    end
+    report_data0_n <= ~station_data0;
   end
 
   always_ff @(posedge report_clock1) begin
-    if (!reset) begin
-      report_data1 <= station_data1;
-    end
+    report_data1_n <= ~station_data1;
   end
 
   assign in_cpl_valid = report_valid;
-  assign in_cpl_data0 = report_data0;
-  assign in_cpl_data1 = report_data1;
+  // the words are held inverted, so that the ports are driven from the registers without an inverter
+  assign in_cpl_data0 = ~report_data0_n;
+  assign in_cpl_data1 = ~report_data1_n;
 
 endmodule
