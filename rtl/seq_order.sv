@@ -103,10 +103,9 @@ module seq_order #(
   logic [63:0] port_addr [2];
   logic [6:0]  port_bytes [2];
   logic [31:0] port_tag [2];
-  logic [1:0]  port_store;
+  logic        port_store [2];
   logic [31:0] port_bar_tag;
-  logic        port_enable;
-  logic        port_clk;
+  logic        bar_tag_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,24 +119,55 @@ module seq_order #(
     end
   end
 
-  assign port_enable = ord_ready & ((|ord_req_valid) | ord_bar_open);
+  // one gate per request slot and one for the barrier tag
+  logic [63:0] request_addr [2];
+  logic [6:0]  request_bytes [2];
+  logic [31:0] request_tag [2];
 
-  seq_clock_gate port_gate (
+  assign request_addr[0] = ord_req_addr0;
+  assign request_addr[1] = ord_req_addr1;
+  assign request_bytes[0] = ord_req_bytes0;
+  assign request_bytes[1] = ord_req_bytes1;
+  assign request_tag[0] = ord_req_tag0;
+  assign request_tag[1] = ord_req_tag1;
+
+  for (genvar r = 0; r < 2; r++) begin : port_slot
+    logic        slot_clk;
+    logic [63:0] addr;
+    logic [6:0]  bytes;
+    logic [31:0] tag;
+    logic        store;
+
+    seq_clock_gate port_gate (
+      .clk        (clk),
+      .enable     (ord_ready & ord_req_valid[r]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      addr <= request_addr[r];
+      bytes <= request_bytes[r];
+      tag <= request_tag[r];
+      store <= ord_req_store[r];
+    end
+
+    assign port_addr[r] = addr;
+    assign port_bytes[r] = bytes;
+    assign port_tag[r] = tag;
+    assign port_store[r] = store;
+  end
+
+  seq_clock_gate bar_tag_gate (
     .clk        (clk),
-    .enable     (port_enable),
+    .enable     (ord_ready & ord_bar_open),
     .reset      (reset),
     .test_enable(scan_en),
-    .gated_clk  (port_clk)
+    .gated_clk  (bar_tag_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    port_addr[0] <= ord_req_addr0;
-    port_addr[1] <= ord_req_addr1;
-    port_bytes[0] <= ord_req_bytes0;
-    port_bytes[1] <= ord_req_bytes1;
-    port_tag[0] <= ord_req_tag0;
-    port_tag[1] <= ord_req_tag1;
-    port_store <= ord_req_store;
+  always_ff @(posedge bar_tag_clk) begin
     port_bar_tag <= ord_bar_tag;
   end
 
@@ -162,20 +192,11 @@ module seq_order #(
   logic                barrier_push;
   logic                barrier_pop;
   logic [BARRIERS-1:0] barrier_closing;
-  logic                barrier_clk;
 
   // a close with no barrier open can only pair with an open in the same cycle, so the two cancel
   assign barrier_pop = port_close & (|barrier_valid);
   assign barrier_push = port_open & ~(port_close & ~(|barrier_valid));
   assign barrier_closing = barrier_pop ? (BARRIERS'(1) << barrier_head) : '0;
-
-  seq_clock_gate barrier_gate (
-    .clk        (clk),
-    .enable     (barrier_push),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (barrier_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -194,10 +215,24 @@ module seq_order #(
     end
   end
 
-  always_ff @(posedge barrier_clk) begin
-    if (barrier_push) begin
-      barrier_tag[barrier_tail] <= port_bar_tag;
+  // barrier tags, one gate per entry
+  for (genvar b = 0; b < BARRIERS; b++) begin : barrier
+    logic        tag_clk;
+    logic [31:0] tag;
+
+    seq_clock_gate barrier_gate (
+      .clk        (clk),
+      .enable     (barrier_push & (barrier_tail == 2'(b))),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= port_bar_tag;
     end
+
+    assign barrier_tag[b] = tag;
   end
 
   always_ff @(posedge clk) begin
@@ -346,7 +381,7 @@ module seq_order #(
         two <= alloc_two[0];
         tag <= alloc_tag0;
         store <= alloc_store[0];
-      end else if (alloc_hot[1][i]) begin
+      end else begin
         granule <= alloc_granule1;
         two <= alloc_two[1];
         tag <= alloc_tag1;
@@ -378,7 +413,6 @@ module seq_order #(
   logic [ORDER_DEPTH-1:0] hit_next [2];
   logic [ORDER_DEPTH-1:0] hit [2];
   logic [1:0]             compare_valid;
-  logic                   compare_clk;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -397,17 +431,23 @@ module seq_order #(
     end
   end
 
-  seq_clock_gate compare_gate (
-    .clk        (clk),
-    .enable     (|port_valid),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (compare_clk)
-  );
+  for (genvar r = 0; r < 2; r++) begin : compare_slot
+    logic                   hit_clk;
+    logic [ORDER_DEPTH-1:0] slot_hit;
 
-  always_ff @(posedge compare_clk) begin
-    hit[0] <= hit_next[0];
-    hit[1] <= hit_next[1];
+    seq_clock_gate compare_gate (
+      .clk        (clk),
+      .enable     (port_valid[r]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (hit_clk)
+    );
+
+    always_ff @(posedge hit_clk) begin
+      slot_hit <= hit_next[r];
+    end
+
+    assign hit[r] = slot_hit;
   end
 
   always_ff @(posedge clk) begin

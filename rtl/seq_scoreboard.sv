@@ -242,14 +242,20 @@ module seq_scoreboard (
     issued_pair_set <= pair_set;
   end
 
-  // released micro-ops, decoded and registered ahead of the count arithmetic
+  // released micro-ops, decoded and registered ahead of the count arithmetic, each lane behind its own gate
   logic [1:0] retire_valid;
-  logic [1:0] retire_outer;
-  logic [1:0] retire_vertical;
-  logic [1:0] retire_write;
+  logic       retire_outer [2];
+  logic       retire_vertical [2];
+  logic       retire_write [2];
   logic [3:0] retire_size_select [2];
   logic [7:0] retire_set [2];
-  logic       retire_clock;
+  logic [2:0] done_class [2];
+  logic [1:0] done_size [2];
+
+  assign done_class[0] = done_class0;
+  assign done_class[1] = done_class1;
+  assign done_size[0] = done_size0;
+  assign done_size[1] = done_size1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -259,22 +265,65 @@ module seq_scoreboard (
     end
   end
 
-  seq_clock_gate retire_gate (
-    .clk        (clk),
-    .enable     (|done_valid),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (retire_clock)
-  );
+  for (genvar l = 0; l < 2; l++) begin : retire_lane
+    logic       lane_clock;
+    logic       outer;
+    logic       vertical;
+    logic       write;
+    logic [3:0] size_select;
+    logic [7:0] set;
 
-  always_ff @(posedge retire_clock) begin
-    retire_outer <= {is_outer(done_class1), is_outer(done_class0)};
-    retire_vertical <= done_vertical;
-    retire_write <= done_write;
-    retire_size_select[0] <= 4'b0001 << done_size0;
-    retire_size_select[1] <= 4'b0001 << done_size1;
-    retire_set[0] <= done_set[0];
-    retire_set[1] <= done_set[1];
+    seq_clock_gate retire_gate (
+      .clk        (clk),
+      .enable     (done_valid[l]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      outer <= is_outer(done_class[l]);
+      vertical <= done_vertical[l];
+      write <= done_write[l];
+      size_select <= 4'b0001 << done_size[l];
+      set <= done_set[l];
+    end
+
+    assign retire_outer[l] = outer;
+    assign retire_vertical[l] = vertical;
+    assign retire_write[l] = write;
+    assign retire_size_select[l] = size_select;
+    assign retire_set[l] = set;
+  end
+
+  // count kind of the issued and the released micro-ops
+  logic       issued_product;
+  logic       issued_row_write;
+  logic       issued_row_read;
+  logic [3:0] issued_column_write;
+  logic [3:0] issued_column_read;
+  logic       retire_product [2];
+  logic       retire_row_write [2];
+  logic       retire_row_read [2];
+  logic [3:0] retire_column_write [2];
+  logic [3:0] retire_column_read [2];
+
+  assign issued_product = issued && issued_outer;
+  assign issued_row_write = issued && !issued_outer && !issued_vertical && issued_write;
+  assign issued_row_read = issued && !issued_outer && !issued_vertical && !issued_write;
+  assign issued_column_write = {4{issued && !issued_outer && issued_vertical && issued_write}} & issued_size_select;
+  assign issued_column_read = {4{issued && !issued_outer && issued_vertical && !issued_write}} & issued_size_select;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      retire_product[l] = retire_valid[l] && retire_outer[l];
+      retire_row_write[l] = retire_valid[l] && !retire_outer[l] && !retire_vertical[l] && retire_write[l];
+      retire_row_read[l] = retire_valid[l] && !retire_outer[l] && !retire_vertical[l] && !retire_write[l];
+      retire_column_write[l] = {4{retire_valid[l] && !retire_outer[l] && retire_vertical[l] && retire_write[l]}}
+                             & retire_size_select[l];
+      retire_column_read[l] = {4{retire_valid[l] && !retire_outer[l] && retire_vertical[l] && !retire_write[l]}}
+                            & retire_size_select[l];
+    end
   end
 
   // per-tile counts
@@ -294,81 +343,136 @@ module seq_scoreboard (
     for (int t = 0; t < 8; t++) begin
       logic [1:0] product_add;
       logic [1:0] product_sub;
-      logic       row_write_add;
-      logic       row_read_add;
       logic [1:0] row_write_sub;
       logic [1:0] row_read_sub;
-      product_add = 2'(issued && issued_outer && issued_set[t])
-                  + 2'(issued && issued_outer && issued_pair && issued_pair_set[t]);
-      product_sub = 2'(retire_valid[0] && retire_outer[0] && retire_set[0][t])
-                  + 2'(retire_valid[1] && retire_outer[1] && retire_set[1][t]);
-      row_write_add = issued && !issued_outer && !issued_vertical && issued_write && issued_set[t];
-      row_read_add = issued && !issued_outer && !issued_vertical && !issued_write && issued_set[t];
-      row_write_sub = 2'(retire_valid[0] && !retire_outer[0] && !retire_vertical[0] && retire_write[0]
-                         && retire_set[0][t])
-                    + 2'(retire_valid[1] && !retire_outer[1] && !retire_vertical[1] && retire_write[1]
-                         && retire_set[1][t]);
-      row_read_sub = 2'(retire_valid[0] && !retire_outer[0] && !retire_vertical[0] && !retire_write[0]
-                        && retire_set[0][t])
-                   + 2'(retire_valid[1] && !retire_outer[1] && !retire_vertical[1] && !retire_write[1]
-                        && retire_set[1][t]);
+      product_add = 2'(issued_product && issued_set[t]) + 2'(issued_product && issued_pair && issued_pair_set[t]);
+      product_sub = 2'(retire_product[0] && retire_set[0][t]) + 2'(retire_product[1] && retire_set[1][t]);
+      row_write_sub = 2'(retire_row_write[0] && retire_set[0][t]) + 2'(retire_row_write[1] && retire_set[1][t]);
+      row_read_sub = 2'(retire_row_read[0] && retire_set[0][t]) + 2'(retire_row_read[1] && retire_set[1][t]);
       product_count_next[t] = product_count[t] + 7'(product_add) - 7'(product_sub);
-      row_write_count_next[t] = row_write_count[t] + 6'(row_write_add) - 6'(row_write_sub);
-      row_read_count_next[t] = row_read_count[t] + 6'(row_read_add) - 6'(row_read_sub);
+      row_write_count_next[t] = row_write_count[t] + 6'(issued_row_write && issued_set[t]) - 6'(row_write_sub);
+      row_read_count_next[t] = row_read_count[t] + 6'(issued_row_read && issued_set[t]) - 6'(row_read_sub);
       for (int e = 0; e < 4; e++) begin
-        logic       column_write_add;
-        logic       column_read_add;
         logic [1:0] column_write_sub;
         logic [1:0] column_read_sub;
-        column_write_add = issued && !issued_outer && issued_vertical && issued_write && issued_set[t]
-                         && issued_size_select[e];
-        column_read_add = issued && !issued_outer && issued_vertical && !issued_write && issued_set[t]
-                        && issued_size_select[e];
-        column_write_sub = 2'(retire_valid[0] && !retire_outer[0] && retire_vertical[0] && retire_write[0]
-                              && retire_set[0][t] && retire_size_select[0][e])
-                         + 2'(retire_valid[1] && !retire_outer[1] && retire_vertical[1] && retire_write[1]
-                              && retire_set[1][t] && retire_size_select[1][e]);
-        column_read_sub = 2'(retire_valid[0] && !retire_outer[0] && retire_vertical[0] && !retire_write[0]
-                             && retire_set[0][t] && retire_size_select[0][e])
-                        + 2'(retire_valid[1] && !retire_outer[1] && retire_vertical[1] && !retire_write[1]
-                             && retire_set[1][t] && retire_size_select[1][e]);
-        column_write_count_next[t][e] = column_write_count[t][e] + 6'(column_write_add) - 6'(column_write_sub);
-        column_read_count_next[t][e] = column_read_count[t][e] + 6'(column_read_add) - 6'(column_read_sub);
+        column_write_sub = 2'(retire_column_write[0][e] && retire_set[0][t])
+                         + 2'(retire_column_write[1][e] && retire_set[1][t]);
+        column_read_sub = 2'(retire_column_read[0][e] && retire_set[0][t])
+                        + 2'(retire_column_read[1][e] && retire_set[1][t]);
+        column_write_count_next[t][e] = column_write_count[t][e] + 6'(issued_column_write[e] && issued_set[t])
+                                      - 6'(column_write_sub);
+        column_read_count_next[t][e] = column_read_count[t][e] + 6'(issued_column_read[e] && issued_set[t])
+                                     - 6'(column_read_sub);
       end
     end
   end
 
-  logic count_clock;
+  // one gate for each kind of count, opened by an issue or a release of that kind, since an outer product
+  // steps only the product counts
+  logic product_clock;
+  logic row_write_clock;
+  logic row_read_clock;
 
-  seq_clock_gate count_gate (
+  seq_clock_gate product_gate (
     .clk        (clk),
-    .enable     (issued || (|retire_valid)),
+    .enable     (issued_product || retire_product[0] || retire_product[1]),
     .reset      (reset),
     .test_enable(scan_en),
-    .gated_clk  (count_clock)
+    .gated_clk  (product_clock)
   );
 
-  always_ff @(posedge count_clock) begin
-    if (reset) begin
-      for (int t = 0; t < 8; t++) begin
+  seq_clock_gate row_write_gate (
+    .clk        (clk),
+    .enable     (issued_row_write || retire_row_write[0] || retire_row_write[1]),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (row_write_clock)
+  );
+
+  seq_clock_gate row_read_gate (
+    .clk        (clk),
+    .enable     (issued_row_read || retire_row_read[0] || retire_row_read[1]),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (row_read_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    for (int t = 0; t < 8; t++) begin
+      if (reset) begin
         product_count[t] <= '0;
-        row_write_count[t] <= '0;
-        row_read_count[t] <= '0;
-        for (int e = 0; e < 4; e++) begin
-          column_write_count[t][e] <= '0;
-          column_read_count[t][e] <= '0;
-        end
-      end
-    end else begin
-      for (int t = 0; t < 8; t++) begin
+      end else begin
         product_count[t] <= product_count_next[t];
+      end
+    end
+  end
+
+  always_ff @(posedge row_write_clock) begin
+    for (int t = 0; t < 8; t++) begin
+      if (reset) begin
+        row_write_count[t] <= '0;
+      end else begin
         row_write_count[t] <= row_write_count_next[t];
+      end
+    end
+  end
+
+  always_ff @(posedge row_read_clock) begin
+    for (int t = 0; t < 8; t++) begin
+      if (reset) begin
+        row_read_count[t] <= '0;
+      end else begin
         row_read_count[t] <= row_read_count_next[t];
-        for (int e = 0; e < 4; e++) begin
-          column_write_count[t][e] <= column_write_count_next[t][e];
-          column_read_count[t][e] <= column_read_count_next[t][e];
+      end
+    end
+  end
+
+  // column counts, one gate per element size for each of write and read
+  for (genvar e = 0; e < 4; e++) begin : column_size
+    logic       write_clock;
+    logic       read_clock;
+    logic [5:0] write_count [8];
+    logic [5:0] read_count [8];
+
+    seq_clock_gate column_write_gate (
+      .clk        (clk),
+      .enable     (issued_column_write[e] || retire_column_write[0][e] || retire_column_write[1][e]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (write_clock)
+    );
+
+    seq_clock_gate column_read_gate (
+      .clk        (clk),
+      .enable     (issued_column_read[e] || retire_column_read[0][e] || retire_column_read[1][e]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (read_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      for (int t = 0; t < 8; t++) begin
+        if (reset) begin
+          write_count[t] <= '0;
+        end else begin
+          write_count[t] <= column_write_count_next[t][e];
         end
       end
+    end
+
+    always_ff @(posedge read_clock) begin
+      for (int t = 0; t < 8; t++) begin
+        if (reset) begin
+          read_count[t] <= '0;
+        end else begin
+          read_count[t] <= column_read_count_next[t][e];
+        end
+      end
+    end
+
+    for (genvar t = 0; t < 8; t++) begin : tile
+      assign column_write_count[t][e] = write_count[t];
+      assign column_read_count[t][e] = read_count[t];
     end
   end
 
@@ -443,7 +547,6 @@ module seq_scoreboard (
   logic [7:0] queue_segments [QUEUE_DEPTH];
 
   logic [1:0] queue_push;
-  logic [4:0] queue_slot1;
   logic       queue_pop;
   logic       head_vertical;
   logic       head_write;
@@ -451,37 +554,58 @@ module seq_scoreboard (
   logic [7:0] head_segments;
 
   assign queue_push = done_is_slice;
-  assign queue_slot1 = queue_tail + 5'(queue_push[0]);
   assign queue_pop = queue_count != 6'd0;
   assign head_vertical = queue_vertical[queue_head];
   assign head_write = queue_write[queue_head];
   assign head_address = queue_address[queue_head];
   assign head_segments = queue_segments[queue_head];
 
-  logic queue_clock;
+  // the first release pushed goes to the tail and a second one to the entry after it, so the lane that an entry
+  // takes follows from its parity and that of the tail
+  logic [15:0]            release_entry [2];
+  logic [15:0]            first_entry;
+  logic [15:0]            parity_entry [2];
+  logic [QUEUE_DEPTH-1:0] queue_load;
 
-  seq_clock_gate queue_gate (
-    .clk        (clk),
-    .enable     (|queue_push),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (queue_clock)
-  );
+  assign release_entry[0] = {done_vertical[0], done_write[0], done_address[0], done_segments0};
+  assign release_entry[1] = {done_vertical[1], done_write[1], done_address[1], done_segments1};
+  assign first_entry = queue_push[0] ? release_entry[0] : release_entry[1];
+  assign parity_entry[0] = queue_tail[0] ? release_entry[1] : first_entry;
+  assign parity_entry[1] = queue_tail[0] ? first_entry : release_entry[1];
 
-  always_ff @(posedge queue_clock) begin
+  always_comb begin
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (queue_push[0] && queue_tail == 5'(q)) begin
-        queue_vertical[q] <= done_vertical[0];
-        queue_write[q] <= done_write[0];
-        queue_address[q] <= done_address[0];
-        queue_segments[q] <= done_segments0;
-      end else if (queue_push[1] && queue_slot1 == 5'(q)) begin
-        queue_vertical[q] <= done_vertical[1];
-        queue_write[q] <= done_write[1];
-        queue_address[q] <= done_address[1];
-        queue_segments[q] <= done_segments1;
-      end
+      queue_load[q] = ((|queue_push) && queue_tail == 5'(q))
+                   || ((&queue_push) && queue_tail == 5'(q + QUEUE_DEPTH - 1));
     end
+  end
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : queue_entry
+    logic       entry_clock;
+    logic       vertical;
+    logic       write;
+    logic [5:0] address;
+    logic [7:0] segments;
+
+    seq_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (queue_load[q]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      vertical <= parity_entry[q % 2][15];
+      write <= parity_entry[q % 2][14];
+      address <= parity_entry[q % 2][13:8];
+      segments <= parity_entry[q % 2][7:0];
+    end
+
+    assign queue_vertical[q] = vertical;
+    assign queue_write[q] = write;
+    assign queue_address[q] = address;
+    assign queue_segments[q] = segments;
   end
 
   always_ff @(posedge clk) begin
@@ -563,7 +687,7 @@ module seq_scoreboard (
 
   // read stage registers
   logic [5:0] read_address_q [2];
-  logic [1:0] word_valid_read;
+  logic       word_valid_read [2];
 
   // a read of the word that is written at the same edge takes the written word
   logic [1:0] read_match;
@@ -586,7 +710,7 @@ module seq_scoreboard (
   end
   logic [1:0] update_release;
   logic [1:0] update_lookup;
-  logic [1:0] release_write;
+  logic       release_write [2];
   logic [7:0] release_segments [2];
 
   always_ff @(posedge clk) begin
@@ -603,15 +727,39 @@ module seq_scoreboard (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 2; o++) begin
-      if (read_enable[o]) begin
-        read_address_q[o] <= read_address[o];
-        word_valid_read[o] <= read_valid[o];
-        release_write[o] <= head_write;
-        release_segments[o] <= head_segments;
-      end
+  // the read stage of an orientation loads in every cycle that may read it, also when the read goes to the queue
+  // head of the other one. Its registers are used only in the cycle after a read of their own orientation, which
+  // always loads them, so the extra loads are never seen.
+  logic [1:0] stage_enable;
+
+  for (genvar o = 0; o < 2; o++) begin : read_stage
+    logic       stage_clock;
+    logic [5:0] address;
+    logic       valid;
+    logic       write;
+    logic [7:0] segments;
+
+    assign stage_enable[o] = queue_pop || look_wants[o] || next_wants[o];
+
+    seq_clock_gate stage_gate (
+      .clk        (clk),
+      .enable     (stage_enable[o]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+      address <= read_address[o];
+      valid <= read_valid[o];
+      write <= head_write;
+      segments <= head_segments;
     end
+
+    assign read_address_q[o] = address;
+    assign word_valid_read[o] = valid;
+    assign release_write[o] = write;
+    assign release_segments[o] = segments;
   end
 
   // banks
@@ -733,31 +881,40 @@ module seq_scoreboard (
     end
   end
 
-  logic forward_clock;
+  // forwarded word and valid bits, one gate per orientation. The forwarded word has no reset because it is used
+  // only after the write that loads it.
+  for (genvar o = 0; o < 2; o++) begin : forward_stage
+    logic        forward_clock;
+    logic [27:0] word [8];
+    logic [63:0] valid;
 
-  seq_clock_gate forward_gate (
-    .clk        (clk),
-    .enable     (|(update_release | update_lookup)),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (forward_clock)
-  );
+    seq_clock_gate forward_gate (
+      .clk        (clk),
+      .enable     (update_release[o] || update_lookup[o]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (forward_clock)
+    );
 
-  always_ff @(posedge forward_clock) begin
-    if (reset) begin
-      for (int o = 0; o < 2; o++) begin
-        word_valid[o] <= '0;
-      end
-    end else begin
-      for (int o = 0; o < 2; o++) begin
-        for (int s = 0; s < 8; s++) begin
-          forward_word[o][s] <= updated_word[o][s];
-        end
-        if (write_enable[o]) begin
-          word_valid[o][read_address_q[o]] <= 1'b1;
-        end
+    always_ff @(posedge forward_clock) begin
+      for (int s = 0; s < 8; s++) begin
+        word[s] <= updated_word[o][s];
       end
     end
+
+    always_ff @(posedge forward_clock) begin
+      if (reset) begin
+        valid <= '0;
+      end else if (write_enable[o]) begin
+        valid[read_address_q[o]] <= 1'b1;
+      end
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : segment
+      assign forward_word[o][s] = word[s];
+    end
+
+    assign word_valid[o] = valid;
   end
 
   // invariants
