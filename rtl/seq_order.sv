@@ -215,10 +215,11 @@ module seq_order #(
     end
   end
 
-  // barrier tags, one gate per entry
+  // barrier tags, one gate per entry. Each tag is stored inverted, so that its flops load straight from the
+  // inverted outputs of port_bar_tag without an inverter per bit.
   for (genvar b = 0; b < BARRIERS; b++) begin : barrier
     logic        tag_clk;
-    logic [31:0] tag;
+    logic [31:0] tag_n;
 
     seq_clock_gate barrier_gate (
       .clk        (clk),
@@ -229,10 +230,10 @@ module seq_order #(
     );
 
     always_ff @(posedge tag_clk) begin
-      tag <= port_bar_tag;
+      tag_n <= ~port_bar_tag;
     end
 
-    assign barrier_tag[b] = tag;
+    assign barrier_tag[b] = ~tag_n;
   end
 
   always_ff @(posedge clk) begin
