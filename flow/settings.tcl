@@ -83,11 +83,11 @@ set random_seed 1
 # spreads them along the band as far as 160 um from the pins. The report station takes the middle of the block
 # between the completion and report pins.
 set bus_stations {
-    egress     {^egress\.station_(uop[01]|valid)\[}
-               {cells {^issue\.issue_(uop[01]|valid)\[}}
+    egress     {^egress\.station_(uop[01](_n)?|valid)\[}
+               {cells {^issue\.issue_(uop[01](_n)?|valid)\[}}
                {ports {^uop_(data[01]|valid)\[}}
-    output     {^egress\.output_(uop[01]|valid)\[}
-               {cells {^egress\.station_(uop[01]|valid)\[}}
+    output     {^egress\.output_(uop[01](_n)?|valid)\[}
+               {cells {^egress\.station_(uop[01](_n)?|valid)\[}}
                {ports {^uop_(data[01]|valid)\[}}
     completion {^completion\.done_}
                {cells {^completion\.arrival_(tag[01]|valid)\[}}
@@ -142,7 +142,7 @@ set groute_iterations 50
 
 # layer pairs of the buses, held from global route on, and the registers that start their stages
 set bus_layers {
-    egress     M6-M7 {^(issue\.issue|egress\.station|egress\.output)_(uop[01]|valid)\[}
+    egress     M6-M7 {^(issue\.issue|egress\.station|egress\.output)_(uop[01](_n)?|valid)\[}
     completion M6-M7 {^completion\.done_}
     release    M6-M7 {^completion\.release_}
     report     M6-M7 {^(completion\.(arrival_status[01]|report_station_)|report\.report_)}
