@@ -208,14 +208,18 @@ module seq_issue #(
   assign look_hold = stage_valid[0] && !(issue_fire && !split);
   assign look_accept = !look_hold;
 
-  // skid and lookup stage update
+  // skid and lookup stage update. The second micro-op, sequence and order have a gate of their own, which
+  // stays closed when a pair splits, so that they hold without a multiplexer.
   logic skid_clock;
   logic stage_clock;
+  logic stage_upper_clock;
   logic skid_load;
   logic stage_load;
+  logic stage_upper_load;
 
   assign skid_load = !skid_valid[0] && dec_valid[0];
   assign stage_load = (issue_fire && (split || candidate_valid[0])) || (!stage_valid[0] && candidate_valid[0]);
+  assign stage_upper_load = look_accept && candidate_valid[0];
 
   seq_clock_gate skid_gate (
     .clk        (clk),
@@ -233,6 +237,14 @@ module seq_issue #(
     .gated_clk  (stage_clock)
   );
 
+  seq_clock_gate stage_upper_gate (
+    .clk        (clk),
+    .enable     (stage_upper_load),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (stage_upper_clock)
+  );
+
   always_ff @(posedge skid_clock) begin
     skid_uop0 <= dec_uop0[179:7];
     skid_uop1 <= dec_uop1[179:7];
@@ -245,10 +257,13 @@ module seq_issue #(
       stage_uop0 <= stage_uop1;
     end else begin
       stage_uop0 <= candidate_uop0;
-      stage_uop1 <= candidate_uop1;
-      stage_sequence <= candidate_sequence;
-      stage_order <= candidate_order;
     end
+  end
+
+  always_ff @(posedge stage_upper_clock) begin
+    stage_uop1 <= candidate_uop1;
+    stage_sequence <= candidate_sequence;
+    stage_order <= candidate_order;
   end
 
   always_ff @(posedge clk) begin
@@ -289,12 +304,15 @@ module seq_issue #(
     end
   end
 
-  // in-flight entries. The fields of a free entry are written whenever the lookup stage is valid, and only the
-  // valid bit waits for the decision.
+  // in-flight entries. The fields of the free entries at next_tag and pair_tag are written whenever the lookup
+  // stage is valid, pair or not, and only the valid bit waits for the decision. Completions use the fields of a valid
+  // entry alone, and an allocation writes them on the edge that sets its valid bit.
+  logic [63:0] tag_entry;
+  logic [63:0] pair_entry;
   logic [63:0] allocate_lane0;
   logic [63:0] allocate_lane1;
   logic [63:0] free_entry;
-  logic        entry_clock;
+  logic [63:0] entry_write;
   logic [7:0]  stage_segments;
 
   always_comb begin
@@ -302,46 +320,98 @@ module seq_issue #(
       stage_segments[s] = |stage_uop0[50 + 8*s +: 8];
     end
     for (int e = 0; e < 64; e++) begin
-      allocate_lane0[e] = next_tag[5:0] == 6'(e);
-      allocate_lane1[e] = issue_pair && pair_tag[5:0] == 6'(e);
+      tag_entry[e] = next_tag[5:0] == 6'(e);
       free_entry[e] = (free_valid[0] && free_index0 == 6'(e)) || (free_valid[1] && free_index1 == 6'(e));
     end
   end
 
-  seq_clock_gate entry_gate (
-    .clk        (clk),
-    .enable     (stage_valid[0]),
-    .reset      (reset),
-    .test_enable(scan_en),
-    .gated_clk  (entry_clock)
-  );
+  // the decode of pair_tag is that of next_tag turned by one entry, which keeps the adder out of the gate enables
+  assign pair_entry = {tag_entry[62:0], tag_entry[63]};
+  assign allocate_lane0 = tag_entry;
+  assign allocate_lane1 = issue_pair ? pair_entry : '0;
+  assign entry_write = stage_valid[0] ? (tag_entry | pair_entry) & ~entry_valid : '0;
 
-  always_ff @(posedge entry_clock) begin
-    for (int e = 0; e < 64; e++) begin
-      if (allocate_lane0[e] && !entry_valid[e]) begin
-        entry_wrap[e] <= next_tag[6];
-        entry_class[e] <= stage_uop0[9:7];
-        entry_size[e] <= stage_uop0[13:12];
-        entry_tile[e] <= stage_uop0[16:14];
-        entry_vertical[e] <= stage_uop0[17];
-        entry_slice[e] <= stage_uop0[23:18];
-        entry_segments[e] <= stage_segments;
-        entry_order[e] <= stage_order;
-        entry_group[e] <= stage_uop0[179:178];
-        entry_sequence[e] <= stage_sequence;
-      end else if (allocate_lane1[e] && !entry_valid[e]) begin
-        entry_wrap[e] <= pair_tag[6];
-        entry_class[e] <= stage_uop1[9:7];
-        entry_size[e] <= stage_uop1[13:12];
-        entry_tile[e] <= stage_uop1[16:14];
-        entry_vertical[e] <= stage_uop1[17];
-        entry_slice[e] <= stage_uop1[23:18];
-        entry_segments[e] <= '0;
-        entry_order[e] <= '0;
-        entry_group[e] <= stage_uop1[179:178];
-        entry_sequence[e] <= stage_sequence;
+  // write buses by tag parity, bus 0 for even entries and bus 1 for odd ones
+  logic        write_wrap [2];
+  logic [2:0]  write_class [2];
+  logic [1:0]  write_size [2];
+  logic [2:0]  write_tile [2];
+  logic        write_vertical [2];
+  logic [5:0]  write_slice [2];
+  logic [7:0]  write_segments [2];
+  logic [4:0]  write_order [2];
+  logic [1:0]  write_group [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (next_tag[0] == 1'(b)) begin
+        write_wrap[b] = next_tag[6];
+        write_class[b] = stage_uop0[9:7];
+        write_size[b] = stage_uop0[13:12];
+        write_tile[b] = stage_uop0[16:14];
+        write_vertical[b] = stage_uop0[17];
+        write_slice[b] = stage_uop0[23:18];
+        write_segments[b] = stage_segments;
+        write_order[b] = stage_order;
+        write_group[b] = stage_uop0[179:178];
+      end else begin
+        write_wrap[b] = pair_tag[6];
+        write_class[b] = stage_uop1[9:7];
+        write_size[b] = stage_uop1[13:12];
+        write_tile[b] = stage_uop1[16:14];
+        write_vertical[b] = stage_uop1[17];
+        write_slice[b] = stage_uop1[23:18];
+        write_segments[b] = '0;
+        write_order[b] = '0;
+        write_group[b] = stage_uop1[179:178];
       end
     end
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : entry
+    logic        write_clock;
+    logic        held_wrap;
+    logic [2:0]  held_class;
+    logic [1:0]  held_size;
+    logic [2:0]  held_tile;
+    logic        held_vertical;
+    logic [5:0]  held_slice;
+    logic [7:0]  held_segments;
+    logic [4:0]  held_order;
+    logic [1:0]  held_group;
+    logic [31:0] held_sequence;
+
+    seq_clock_gate write_gate (
+      .clk        (clk),
+      .enable     (entry_write[e]),
+      .reset      (reset),
+      .test_enable(scan_en),
+      .gated_clk  (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      held_wrap <= write_wrap[e % 2];
+      held_class <= write_class[e % 2];
+      held_size <= write_size[e % 2];
+      held_tile <= write_tile[e % 2];
+      held_vertical <= write_vertical[e % 2];
+      held_slice <= write_slice[e % 2];
+      held_segments <= write_segments[e % 2];
+      held_order <= write_order[e % 2];
+      held_group <= write_group[e % 2];
+      held_sequence <= stage_sequence;
+    end
+
+    assign entry_wrap[e] = held_wrap;
+    assign entry_class[e] = held_class;
+    assign entry_size[e] = held_size;
+    assign entry_tile[e] = held_tile;
+    assign entry_vertical[e] = held_vertical;
+    assign entry_slice[e] = held_slice;
+    assign entry_segments[e] = held_segments;
+    assign entry_order[e] = held_order;
+    assign entry_group[e] = held_group;
+    assign entry_sequence[e] = held_sequence;
   end
 
   always_ff @(posedge clk) begin
@@ -483,6 +553,11 @@ module seq_issue #(
   allocate_free_entry : assert property (
     @(posedge clk) disable iff (reset)
     issue_fire |-> ((entry_valid & (allocate_lane0 | allocate_lane1)) == '0)
+  );
+
+  allocate_written : assert property (
+    @(posedge clk) disable iff (reset)
+    issue_fire |-> (((allocate_lane0 | allocate_lane1) & ~entry_write) == '0)
   );
 
   free_valid_entry : assert property (
