@@ -80,8 +80,11 @@ module seq_issue #(
   logic [31:0]  skid_sequence;
   logic [4:0]   skid_order;
 
-  // lookup stage register
+  // lookup stage register. The micro-op words are held as complements, so that the issue register, the lookup
+  // fields and the in-flight table take their flop outputs without inverters.
   logic [1:0]   stage_valid;
+  logic [179:7] stage_uop0_n;
+  logic [179:7] stage_uop1_n;
   logic [179:7] stage_uop0;
   logic [179:7] stage_uop1;
   logic [31:0]  stage_sequence;
@@ -254,17 +257,20 @@ module seq_issue #(
 
   always_ff @(posedge stage_clock) begin
     if (split) begin
-      stage_uop0 <= stage_uop1;
+      stage_uop0_n <= stage_uop1_n;
     end else begin
-      stage_uop0 <= candidate_uop0;
+      stage_uop0_n <= ~candidate_uop0;
     end
   end
 
   always_ff @(posedge stage_upper_clock) begin
-    stage_uop1 <= candidate_uop1;
+    stage_uop1_n <= ~candidate_uop1;
     stage_sequence <= candidate_sequence;
     stage_order <= candidate_order;
   end
+
+  assign stage_uop0 = ~stage_uop0_n;
+  assign stage_uop1 = ~stage_uop1_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin
