@@ -81,7 +81,7 @@ set random_seed 1
 # are placed in order, so a row sees the stations placed before it where they are its sources or sinks. The east
 # output registers are held the same way between the egress station and their pins, since the placer otherwise
 # spreads them along the band as far as 160 um from the pins. The report station takes the middle of the block
-# between the completion and report pins.
+# between the completion and report pins, and the west report output registers stand beside their pins.
 set bus_stations {
     egress     {^egress\.station_(uop[01](_n)?|valid)\[}
                {cells {^issue\.issue_(uop[01](_n)?|valid)\[}}
@@ -97,6 +97,9 @@ set bus_stations {
                {cells {^u_order\.}}
     report     {^completion\.report_station_}
                {ports {^cpl_(data[01]|valid)\[}}
+               {ports {^in_cpl_}}
+    west       {^report\.report_(data[01]_n|valid)\[}
+               {ports {^in_cpl_}}
                {ports {^in_cpl_}}
 }
 # a station block is as tall as its bits need to enter and leave on M6, on this share of its tracks, and its cells
