@@ -139,8 +139,8 @@ set hold_margin 12
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # global route: M6 carries the buses and M7 their drops and the straps, with no cell pins on either, so little is
-# held back there
-set groute_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.1}
+# held back there. At 25% on M4 one horizontal gcell edge in the middle of the band stayed one track over.
+set groute_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.25 M6 0.0 M7 0.1}
 set groute_iterations 50
 
 # layer pairs of the buses, held from global route on, and the registers that start their stages
