@@ -94,11 +94,11 @@ $(eval $(call stage,2_4_taps,$(FLOW_DIR)/2_3_pins.odb,taps))
 $(eval $(call stage,2_5_pdn,$(FLOW_DIR)/2_4_taps.odb,pdn))
 $(eval $(call stage,3_1_scan,$(FLOW_DIR)/2_5_pdn.odb,scan_swap))
 $(eval $(call stage,3_2_global,$(FLOW_DIR)/3_1_scan.odb,place,flow/stations.tcl))
-$(eval $(call stage,3_3_stitch,$(FLOW_DIR)/3_2_global.odb,stitch))
+$(eval $(call stage,3_3_stitch,$(FLOW_DIR)/3_2_global.odb,stitch,flow/scan_ports.tcl))
 $(eval $(call stage,3_4_detail,$(FLOW_DIR)/3_3_stitch.odb,detail))
 
 # clock tree, repair and routing, timed at SS and FF
-CORNER_INPUTS = flow/corners.tcl $(FAST_LIB_FILES) $(ROUTER_SETUP)
+CORNER_INPUTS = flow/corners.tcl flow/hold_repair.tcl $(FAST_LIB_FILES) $(ROUTER_SETUP)
 ROUTED = $(FLOW_DIR)/5_3_eco
 ROUTED_PNG = $(BUILD)/$(TOP)_routed.png
 CONGESTION_PNG = $(BUILD)/$(TOP)_congestion.png
@@ -108,7 +108,7 @@ LAYOUT_PNG = $(BUILD)/layout.png
 # the SRAM has no layout in the kit, so it stays a black box in the GDS
 BLACK_BOX_CELLS = fakeregfile_64x64
 
-$(eval $(call stage,4_1_cts,$(PLACED).odb,cts,$(ROUTER_SETUP)))
+$(eval $(call stage,4_1_cts,$(PLACED).odb,cts,$(ROUTER_SETUP) flow/scan_ports.tcl))
 $(eval $(call stage,4_2_repair,$(FLOW_DIR)/4_1_cts.odb,repair,$(CORNER_INPUTS)))
 $(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_2_repair.odb,groute,$(CORNER_INPUTS) $(BUS_ROUTING)))
 $(eval $(call stage,5_2_droute,$(FLOW_DIR)/5_1_groute.odb,droute,$(CORNER_INPUTS)))

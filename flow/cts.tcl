@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_ports.tcl]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -47,6 +48,112 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 detailed_placement
 check_placement
+estimate_parasitics -placement
+
+# scan order by clock arrival. A chain stitched before the tree crosses from one clock-gate branch to the next
+# wherever its strip holds several, and a hop into a branch that is clocked later needs hold buffers. Each chain is
+# cut into runs whose clock arrivals stay within scan_hop_skew of the flop before, and the runs are joined again
+# from the latest clocked to the earliest, so that a hop between runs ends at a flop clocked no later.
+proc arrival {flop} {
+    get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise
+}
+proc scan_load {net} {
+    set front [list $net]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return $bterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[string match BUF* $master]} { lappend front [[$inst findITerm Y] getNet] }
+        }
+    }
+    error "scan path from [$net getName] reaches no flop and no scan_out"
+}
+proc late_hops {order} {
+    upvar #0 scan_hop_skew skew
+    set count 0
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        if {[arrival $to] > [arrival $from] + $skew} { incr count }
+    }
+    return $count
+}
+proc remove_unread_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return }
+        set before [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $before
+    }
+}
+
+set hops_before 0
+set hops_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set order {}
+    set load [scan_load [$scan_in getNet]]
+    while {$load ne $scan_out} {
+        lappend order $load
+        set load [scan_load [[$load findITerm QN] getNet]]
+    }
+
+    set runs {}
+    set run [list [lindex $order 0]]
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        if {abs([arrival $to] - [arrival $from]) > $scan_hop_skew} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $to
+    }
+    lappend runs $run
+    set keyed [lmap run $runs {
+        set sum 0.0
+        foreach flop $run { set sum [expr {$sum + [arrival $flop]}] }
+        list [expr {$sum / [llength $run]}] $run
+    }]
+    set joined [concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]]
+
+    # the crossing check takes a register that samples an input port for a synchronizer, so no chain ends on one
+    if {[samples_port [lindex $joined end]]} {
+        set index [lsearch -exact [lmap flop $joined { samples_port $flop }] 0]
+        set joined [concat [lreplace $joined $index $index] [list [lindex $joined $index]]]
+    }
+    incr hops_before [late_hops $order]
+    incr hops_after [late_hops $joined]
+
+    set old_nets {}
+    foreach flop $joined {
+        set pin [$flop findITerm SI]
+        lappend old_nets [[$pin getNet] getName]
+        $pin disconnect
+    }
+    set net [$scan_in getNet]
+    foreach flop $joined {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend old_nets [[$scan_out getNet] getName]
+    $scan_out disconnect
+    $scan_out connect $net
+    foreach name $old_nets {
+        set old_net [$block findNet $name]
+        if {$old_net ne "NULL"} { remove_unread_buffers $old_net }
+    }
+}
+puts "scan hops into a flop clocked more than $scan_hop_skew ps later: $hops_before before reordering, $hops_after after"
 estimate_parasitics -placement
 
 report_clock_skew

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set spef [file rootname $::env(OUTPUT_DB)].spef
@@ -24,7 +25,7 @@ if {$setup_missed || $hold_missed} {
     if {$setup_missed} { repair_timing -setup -setup_margin $eco_setup_margin }
     if {$hold_missed} {
         unset_dont_use [get_lib_cells $hold_delay_cells]
-        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+        repair_hold {} $eco_hold_margin $scan_hold_margin -hold_missed_only
         set_dont_use [get_lib_cells $hold_delay_cells]
     }
     detailed_placement

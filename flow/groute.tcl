@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -63,7 +64,7 @@ set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed [expr {[worst_slack -min] < 0}]
 if {$setup_missed || $hold_missed} {
     if {$setup_missed} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only }
+    if {$hold_missed} { repair_hold {} $hold_margin $scan_hold_margin -hold_missed_only }
     detailed_placement
     file delete $report_dir/congestion.rpt
     global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -congestion_iterations $groute_iterations

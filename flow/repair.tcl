@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -39,7 +40,7 @@ puts "$port_buffers ports buffered"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {func shift} $hold_margin $scan_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement

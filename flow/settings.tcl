@@ -110,6 +110,8 @@ set station_density 0.5
 
 # scan
 set scan_chains 16
+# the largest step in clock arrival between the flops of one run when the chains are reordered after the tree
+set scan_hop_skew 10.0
 set scan_swap {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -135,6 +137,9 @@ set macro_clock_gate_offset 0.5
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 12
+# scan hops have no port budget behind them, so they keep only what sign-off's own extraction and the typical
+# corner, which the flow does not time, can take from them
+set scan_hold_margin 4
 # the delay cells, barred with the thin cells, are freed for hold repair alone
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 

@@ -1,16 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_ports.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-# the register that samples an input port heads a synchronizer in the crossing check, so no chain ends on it
-proc samples_port {flop} {
-    set net [[$flop findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    return 0
-}
 
 # the clock gate whose output clocks a flop, or clk for the ungated tree
 proc clock_branch {flop} {
