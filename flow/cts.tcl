@@ -10,9 +10,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# the clock gate of each SRAM port moves to the row nearest to its pin and is sized to drive the pin alone. The
-# pins lie up to 28 um from the rows. Behind a gate placed near its enable logic and a buffer at the pin, the tree
-# builder clocked the macros 35 ps after the registers; with the gate at the pin they come within 10 ps.
+# the clock gate of each SRAM port starts the tree as an ICGx3 on the row nearest to its pin, which lies up to 28 um
+# from the rows. The tree builder then sizes the gate, may move it and may buffer below it. Behind a gate left near
+# its enable logic and a buffer at the pin, the macros came 35 ps after the registers; from this start they come
+# within 10 ps of them.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
@@ -52,8 +53,9 @@ estimate_parasitics -placement
 
 # scan order by clock arrival. A chain stitched before the tree crosses from one clock-gate branch to the next
 # wherever its strip holds several, and a hop into a branch that is clocked later needs hold buffers. Each chain is
-# cut into runs whose clock arrivals stay within scan_hop_skew of the flop before, and the runs are joined again
-# from the latest clocked to the earliest, so that a hop between runs ends at a flop clocked no later.
+# cut into runs whose clock arrivals step by at most scan_hop_skew from flop to flop, and the runs are joined again
+# in the order of their mean arrival, latest first. A run that drifts can still leave a hop into a later flop, which
+# hold repair pads.
 proc arrival {flop} {
     get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise
 }
@@ -126,9 +128,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }]
     set joined [concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]]
 
-    # the crossing check takes a register that samples an input port for a synchronizer, so no chain ends on one
+    # the crossing check takes a register that samples an input port for a synchronizer, so no chain ends on one.
+    # The last flop that samples none, among the earliest clocked, moves to the end.
     if {[samples_port [lindex $joined end]]} {
-        set index [lsearch -exact [lmap flop $joined { samples_port $flop }] 0]
+        set index [lindex [lsearch -all -exact [lmap flop $joined { samples_port $flop }] 0] end]
         set joined [concat [lreplace $joined $index $index] [list [lindex $joined $index]]]
     }
     incr hops_before [late_hops $order]
