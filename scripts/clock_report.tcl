@@ -121,13 +121,20 @@ foreach corner $corners {
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
 
+    # a clock gate on a port path is no register: its enable is timed against its own clock by make gate-enables
     set port_gap 0.0
     set port_worst ""
+    set port_gates {}
     foreach cell $port_registers {
         set pin [get_full_name [get_pins -of_objects [get_cells $cell] -filter "is_clock"]]
-        if {![dict exists $times $pin]} continue
-        set gap [expr {abs([dict get $times $pin] - $mean)}]
-        if {$gap > $port_gap} { set port_gap $gap; set port_worst $pin }
+        if {[dict exists $times $pin]} {
+            set gap [expr {abs([dict get $times $pin] - $mean)}]
+            if {$gap > $port_gap} { set port_gap $gap; set port_worst $pin }
+        } elseif {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
+            lappend port_gates [latency [get_pins $pin] $corner]
+        } else {
+            error "port register $cell has no clock arrival"
+        }
     }
     set macro_gap 0.0
     set macro_earliest 1e9
@@ -150,6 +157,10 @@ foreach corner $corners {
     judge "SRAM clock pins, largest gap to the mean" $macro_gap $port_register_window
     judge "port registers, largest gap to the mean" $port_gap $port_register_window
     if {$port_worst ne ""} { puts "  worst port register: $port_worst" }
+    if {[llength $port_gates]} {
+        puts [format "  %d clock gates on port paths, latency %.1f to %.1f ps, judged at their enables" \
+            [llength $port_gates] [tcl::mathfunc::min {*}$port_gates] [tcl::mathfunc::max {*}$port_gates]]
+    }
 }
 
 # clock-pin slew at the typical corner
