@@ -4,7 +4,8 @@ Design review record
 The plan was reviewed before design work began, and each fault shown with a failing case was fixed in the plan.
 A second reading of the plan later found four more cases, which are listed after the first round. Revision 2 (the
 completion report to the cluster) was reviewed after RTL freeze, and its specification was then read against concrete
-cases before its RTL was written. The last column
+cases before its RTL was written. Release 1.1, which changes the clocking and the scan chains but not the function,
+was reviewed once its first layout was signed off. The last column
 names the testbench run (``+test=...`` of ``design.json``) or flow run that covers each case. The runs are described in
 doc/verification.rst.
 
@@ -190,3 +191,44 @@ cases were settled by the text. These gaps were found and closed in doc/interfac
 
 The reading also found that the plan of the first review names a tag epoch bit, which the second round (case 2-2)
 had removed, so the Pungwe-SEQ plan already states the drain rule in its place.
+
+Release 1.1
+-----------
+
+The plan as changed for release 1.1 (a clock gate for each register group written as a whole, gated SRAM port
+clocks, report gates shut in reset, registers that hold a complement, scan chains reordered by clock arrival, and a
+hold margin of its own for the scan hops) was read with the RTL and flow scripts against concrete cases: a reset in
+mid-traffic, the first cycle after reset, scan shift with random enables, a read after a cycle in which the port's
+clock was stopped, the timing of the new gate enables, the report words through reset, and the checks that pair
+registers by name. None of these found a fault at the ports. Four faults were shown in the figures, scripts and
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11-1
+     - medium
+     - with the SRAM clocks gated, the workload's power (mostly outer products, which never read the scoreboard banks) no longer bounds the block: a stream of slice operations clocks eight banks in every cycle, 36.6 mW that the workload does not draw
+     - the supply is judged against the bound with every macro port clocked, release 1.0's 138.2 mW and 2.36%, and the current handed to the top is given against it
+     - doc/plan.rst (Power grid), doc/integration.rst
+   * - R11-2
+     - low
+     - runs of a chain are joined by mean arrival, so a drifting run leaves hops into later flops (7 over 10 ps), and the chain-end guard moved the latest clocked flop to the end
+     - the plan states the rule as it is; the guard moves the last flop that samples no port
+     - runs/r12-release-1-1.rst (r13)
+   * - R11-3
+     - low
+     - the clock-tree script claimed ICGx3 SRAM gates at their pins, but the tree builder resizes, moves and buffers below them
+     - the script's comment says what the tree builder does; the SRAM clock pins still lie within 9.9 ps of the mean
+     - ``make clock-report`` (r13)
+   * - R11-4
+     - low
+     - the clock report collected the port-path clock gates with the port registers and skipped them without a line
+     - it prints their latency range, notes that ``make gate-enables`` judges them, and stops on any other port register without an arrival
+     - ``make clock-report`` (r13)

@@ -17,9 +17,18 @@ Clocking and reset
 ------------------
 
 ``clk`` drives every register and both ports of every SRAM macro. There is no other clock and no asynchronous input.
-Clock gates are ICG cells behind the wrapper ``seq_clock_gate``, one for each pipeline stage or table of 16 or more
-flops. The gate's test enable is ``scan_en``, so that shift clocks every flop. The internal reset is ORed into the
-functional enable inside the wrapper, so that a synchronous reset reaches every gated register.
+Clock gates are ICG cells behind the wrapper ``seq_clock_gate``. Each register group that is written as a whole has
+its own gate, enabled by its write: a pipeline stage, a table entry (the 64 entries of the in-flight table, the 32
+of the scoreboard's completion queue, the 128 of the queue's side array, the 4 of the egress buffer), a predicate
+register or a group of count registers. A group of one or two bits keeps a hold multiplexer instead, since a gate
+is as large as three multiplexer cells. Each port of each SRAM macro has a gate of its own, enabled by the port's
+read or write enable, because the macro's power is spent on its clock edges; the read port holds its word while it
+is not enabled, so the gated clock changes nothing that the logic sees. Synthesis gives 340 gates in all.
+
+The gate's test enable is ``scan_en``, so that shift clocks every flop. The internal reset is ORed into the
+functional enable inside the wrapper, so that a synchronous reset reaches every gated register. The two gates of
+the west report registers are the exception: those registers have no reset and hold their words through one, so
+their gates stay shut in reset.
 
 ``rst_n`` is sampled by a two-flop pipeline placed at the south edge, and the second flop drives the buffered internal
 reset ``reset`` into every control register. ASAP7 scan flops have no asynchronous reset, so no register uses one.
@@ -41,7 +50,12 @@ Scan uses 16 chains of 877 or 878 flops, stitched after the first global placeme
 ``scan_out[i]`` on the south edge. Each chain runs up one half of a vertical strip and down the other, and within a
 half it takes the flops branch by branch of the clock tree (one branch for each clock gate and one ungated), by height
 within a branch. Two flops on different branches see clock arrivals that differ by more than a scan hop without logic
-can take, so ordering by location alone made most hops hold violations. The scan ports stand in the RTL, where ``scan_out`` is tied low. Every flop is
+can take, so ordering by location alone made most hops hold violations. Once the tree is built, each chain is cut
+into runs of flops whose clock arrivals step by at most 10 ps from one flop to the next, and the runs are joined again
+in the order of their mean arrival, latest first. A run that drifts can still leave a hop into a flop clocked later,
+and hold repair pads those. A chain that would end on a register sampling an input port ends instead on the last
+flop that samples none. The chains therefore keep their strips but no longer run strictly up one half and down the
+other. The scan ports stand in the RTL, where ``scan_out`` is tied low. Every flop is
 swapped for its scan twin after the floorplan. The ASAP7 scan flop ``SDFHx1`` has an inverted output only, so the
 chains invert, and synthesis is barred from ``DFFHQx4``, which has no scan twin. ``scan_en`` is distributed by a
 buffer tree.
@@ -320,6 +334,14 @@ of 0.078 um and those between M8 and M9 0.114 um, to keep the kit's via spacing.
 typical corner against 3% of the supply on each rail, with the power of the sign-off's workload, in which each macro
 takes its Liberty power at that activity plus the 1.2 mW that the limits add for it.
 
+With the SRAM clocks gated, the macro power follows the traffic, and the workload no longer bounds it. The macro's
+Liberty puts its energy on the clock pins alone, 1.345 pJ for each edge, so a port clocked in every cycle draws
+2.29 mW at 850 MHz. The workload is mostly outer products, which never read the scoreboard banks, while a stream of
+slice operations in one orientation clocks eight banks in every cycle. The bound for the supply is therefore the
+block with every macro port clocked in every cycle, which release 1.0 was: 138.2 mW and a static drop of 2.36%
+(run r09). The block's own figure and the current handed to the top are given against that bound in
+doc/integration.rst.
+
 Timing budgets
 --------------
 
@@ -341,6 +363,14 @@ port-register skew           within 30 ps of the mean clock arrival at every cor
 
 Port budgets are counted from the mean clock arrival at the registers, so the clock tree's insertion delay does not
 eat into them.
+
+Hold is repaired to a margin of 12 ps at SS and FF after the tree. The sign-off takes the port budgets' reference
+register at each corner on its own, and input ports came out up to 6.5 ps worse there than in the flow, so the
+margin covers that and the sign-off's own extraction. A scan hop from ``QN`` to ``SI`` without logic meets hold by
+only 10 to 20 ps at FF, so at 12 ps most hops got a hold buffer. The scan hops are therefore repaired to 4 ps, after
+every other end, the first flop of each chain included, has its full margin. 4 ps covers the extraction and the
+typical corner, which the flow does not time. The later repairs pad only the ends that miss, so an end can
+finish between the two margins.
 
 Threshold voltage
 -----------------

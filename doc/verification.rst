@@ -396,10 +396,11 @@ Where the interface specification leaves a point open, the bench reads it as fol
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic from the RTL
-of revision 2. On the bench before the count-slot rounds of the reset run it caught 28 of 30 and 16 of 20 (run r08).
-With them it catches 29 of 30 and 16 of 20, against bars of 26 and 14 (runs r09 and r10, runs/r09-release.rst). The table gives each survivor of the earlier bench, by
-its number in the sign-off's list, with the test that now catches it or the reason that no test at the ports can.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic from the RTL.
+On the RTL of release 1.1, with a clock gate for each table entry and the SRAM clocks gated, it catches 30 of 30 and
+19 of 20, against bars of 26 and 14 (run r12, runs/r12-release-1-1.rst). Release 1.0 caught 29 of 30 and 16 of 20 of
+its own draw (runs r09 and r10, runs/r09-release.rst); its survivors 17, 94, 95, 97 and 107 changed no port in any
+cycle, for the reasons that follow for the one survivor of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -408,40 +409,14 @@ its number in the sign-off's list, with the test that now catches it or the reas
    * - mutant
      - change
      - outcome
-   * - 20
-     - the outstanding count of an outer product whose first micro-op takes tag 126 is never set at allocation
-     - Caught by the reset run. The slot holds the count less one, and four completions bring it back to where it
-       started. The mutant check starts every flop at all ones, which is the value that allocation writes, so the
-       slot is wrong only after a reset has cancelled an outer product on tag 126 part-way. In the round for first
-       tags 66 to 126 the new outer product on tag 126 reports ``last`` on its third completion (``report of the
-       completion of tag 0 ... differs, seen/expected: last 1/0``).
-   * - 17
-     - lane 1 writes 1 as the vertical bit of in-flight entry 50
-     - No test can see it. Lane 1 of the issue stage only holds the second micro-op of an outer-product pair, which
-       the RTL assertion ``pair_is_outer_product`` checks in every run. The release of an outer product uses
-       neither its vertical bit nor its element size: its tiles follow from the tile field alone, and the row and
-       column counts and the completion queue take slice micro-ops only.
-   * - 94
-     - lane 1 never writes the element size of in-flight entry 35 (in the logic as the mutant check reads it, the
-       stuck condition of the lane 0 write only blocks the lane 1 write)
-     - No test can see it, for the reason given for mutant 17.
-   * - 95
-     - the read enable of the horizontal scoreboard bank of segment 0 held high
+   * - 93
+     - the read enable of the horizontal scoreboard bank of segment 0 held high whenever a lookup of either kind
+       wants the horizontal banks (``look_wants[0]`` stuck at 1 in ``queue_select[o] || look_wants[o]``)
      - No test can see it. A bank's read data and the read-stage registers of its orientation are used only in
        the cycle after a read of that orientation. The word is written back only by an update registered from that
        read, a hazard is taken from it only when the lookup registered from that read is set, and the forwarded
        word is used only after such a write. An extra read changes the bank's output only in cycles that ignore
-       it.
-   * - 97
-     - the valid bit of the vertical read stage loaded in every cycle, not only with a read
-     - No test can see it, for the reason given for mutant 95.
-   * - 107
-     - side-array entry 88 written with the ordering index of slot 1 when only slot 0 is written, with the write
-       pointer at 87
-     - No test can see it. ``in_ready`` needs room for two instructions, so a one-instruction transfer is written
-       into a queue of at most 126 entries, and the entry after it is always free. The next write rewrites that
-       entry before it is read. A copy of the queue with a counter added, run with all twelve runs outside the
-       sign-off and not kept, saw at most 125 entries at such a write.
+       it. With the macro clocks gated, the extra read also clocks the bank, which costs power and nothing else.
 
 Not checked
 -----------

@@ -19,6 +19,8 @@ r08 `r08-revision-2`_      whole sign-off +86.6      0        +8.7 (FF)  0      
 r09 `r09-release`_         SIGNOFF PASS   +86.6      0        +8.7 (FF)  0        0   11,425
 r10 `r09-release`_         release, PASS  +86.6      0        +8.7 (FF)  0        0   11,425
 r11 `r11-attribution`_     r09 netlist    n/a        n/a      n/a        n/a      n/a 9,377 (synth)
+r12 `r12-release-1-1`_     SIGNOFF PASS   +69.7      0        +4.2 (FF)  0        0   10,046
+r13 `r12-release-1-1`_     layout checks  +42.9      0        +3.4 (FF)  0        n/a 10,031
 === ====================== ============== ========== ======== ========== ======== === ==========
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -31,3 +33,4 @@ r11 `r11-attribution`_     r09 netlist    n/a        n/a      n/a        n/a    
 .. _r08-revision-2: r08-revision-2.rst
 .. _r09-release: r09-release.rst
 .. _r11-attribution: r11-attribution.rst
+.. _r12-release-1-1: r12-release-1-1.rst
