@@ -39,6 +39,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: cts route gds final layout-picture signoff slack clock-report vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
+.PHONY: gate-enables gate-enables-selftest
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
