@@ -29,10 +29,10 @@ set stages {
     egress "issue register to station"       {cells {issue\.issue_(uop[01](_n)?|valid)\[.*}}
                                              {cells {egress\.station_(uop[01](_n)?|valid)\[.*}}
     egress "station to egress buffer"        {cells {egress\.station_(uop[01](_n)?|valid)\[.*}}
-                                             {cells {egress\.buffer_entry\[[0-9]+\]\.(uop[01]|pair)\[.*}}
+                                             {cells {egress\.buffer_entry\[[0-9]+\]\.(uop[01]\[|pair).*}}
     egress "station to output register"      {cells {egress\.station_(uop[01](_n)?|valid)\[.*}}
                                              {cells {egress\.output_(uop[01](_n)?|valid)\[.*}}
-    egress "egress buffer to output register" {cells {egress\.buffer_entry\[[0-9]+\]\.(uop[01]|pair)\[.*}}
+    egress "egress buffer to output register" {cells {egress\.buffer_entry\[[0-9]+\]\.(uop[01]\[|pair).*}}
                                              {cells {egress\.output_(uop[01](_n)?|valid)\[.*}}
     egress "output register to uop_ port"    {cells {egress\.output_(uop[01](_n)?|valid)\[.*}}
                                              {ports {uop_(data[01]|valid).*}}
