@@ -9,10 +9,11 @@ The release path takes freed ordering entries from the release register to the o
 the ``dec_`` bundle takes the cracker's micro-ops into the skid and lookup stages of the issue unit. Every stage is a
 single cycle at 850 MHz (1,176 ps), from a register or port to a register or port.
 
-Layout figures come from run r08, the final layout that ``make final`` built with the flow of commit ``9dd12e1`` from
-revision 2 of the RTL (commit ``0814992``). Run r09 rebuilt the same final DEF from a clean checkout of commit
-``830f029``, and its bus plan gave the same figures. Testbench figures come from the testbench of commit ``9dd12e1``, whose RTL
-is that of ``0814992``.
+Layout figures come from run r13 (runs/r12-release-1-1.rst), the final layout of release 1.1 that ``make final``
+built at commit ``b90a050``, and a later build from a clean checkout gave the same layout. Release 1.1 keeps the
+buses, their stages and their widths, and adds a station row that places the west report output registers beside
+their pins. Testbench figures come from the whole sign-off of r12 (commit ``1dbdc96``), whose RTL and testbench r13
+shares. The testbench is that of release 1.0.
 
 Buses
 -----
@@ -66,8 +67,8 @@ local routes, so it is not counted on for a bus.
 Up to 620 bus bits cross one cut. The report bus (246) and the release path (12) cross every cut, and the egress bus
 (362) every cut east of the issue register. The long bits of the ``dec_`` bundle (about 100 of 353 run over 20 um)
 lie between the cracker and the issue unit. On M6/M7 the 620 bits take 41% of the 1,508 tracks. Confined to the band
-they would take 82% of its 758 M6 tracks, and on M4/M5 79% of 786 tracks (the band's 1,048 less the quarter that
-global routing holds back). In the global routes of r08, with the buses on M6/M7, M4 is 44.5% used and M6 31.5%.
+they would take 82% of its 758 M6 tracks, and on M4/M5 74% of 838 tracks (the band's 1,048 less the fifth that
+global routing holds back). In the global routes of r13, with the buses on M6/M7, M4 is 40.1% used and M6 28.5%.
 
 The wire delay of a stage is taken as 0.38 rcL² + 0.69 rL C\ :sub:`L`, with a tenth of the length on the vertical
 layer and a 1 fF load. The driver's share, 0.69 R\ :sub:`d` cL, differs between the pairs only by their capacitance
@@ -92,9 +93,9 @@ Global routing holds each bus to M6/M7 with a per-net layer range, set in ``tool
 ``flow/groute.tcl`` picks from the table ``bus_layers`` in ``flow/settings.tcl``: the output nets of each bus's stage
 registers, and the nets that they reach through up to three cells of logic before the next registers, where those span
 20 um or more. Shorter nets stay free, since two layers up costs them more in vias than it saves. Nets behind buffers
-that later repairs add take the range over, and ways into pins may leave the pair. In r08 the range holds 386 nets of
-the egress bus, 111 of the completion station, 22 of the release path, 746 of the report bus and 110 of the ``dec_``
-bundle. The ``cpl_`` port nets and the tag input registers are not held.
+that later repairs add take the range over, and ways into pins may leave the pair. In r13 the range holds 376 nets of
+the egress bus, 39 of the completion station, 7 of the release path, 598 of the report bus and 87 of the ``dec_``
+bundle (log of the global route). The ``cpl_`` port nets and the tag input registers are not held.
 
 Stations
 --------
@@ -102,7 +103,8 @@ Stations
 A station block must let each of its bits enter and leave on a track of its own, so it is at least
 2 x bits x 0.064 / 0.6 um tall on M6 with 60% of the tracks: 77 um for the egress station and 52 um for the report
 station. The report station stands in the band between the macro rows, which is less tall, so it takes the band's
-height and is made wider, and its bits reach it over the macros.
+height and is made wider, and its bits reach it over the macros. The west report output registers form a block of the
+same kind at the ``in_cpl_`` pins.
 
 ``flow/stations.tcl`` places the stations after the first global placement, from the table ``bus_stations`` in
 ``flow/settings.tcl``. Each row names the station registers, their sources and their sinks by patterns of the RTL
@@ -113,91 +115,101 @@ FIRM. An incremental global placement then lets the other cells settle around it
 =========== ======================================= ================================ =================================
 row         station registers                       sources                          sinks
 =========== ======================================= ================================ =================================
-egress      ``egress.station_uop0/1``, ``_valid``   issue register                   ``uop_`` pins
-output      ``egress.output_uop0/1``, ``_valid``    egress station                   ``uop_`` pins
+egress      ``egress.station_uop0/1_n``, ``_valid`` issue register                   ``uop_`` pins
+output      ``egress.output_uop0/1_n``, ``_valid``  egress station                   ``uop_`` pins
 completion  ``completion.done_*``                   east input registers (tags)      scoreboard queue, release register
 release     ``completion.release_*``                completion station               ordering unit
 report      ``completion.report_station_*``         ``cpl_`` pins                    ``in_cpl_`` pins
+west        ``report.report_data0/1_n``,            ``in_cpl_`` pins                 ``in_cpl_`` pins
+            ``report.report_valid``
 =========== ======================================= ================================ =================================
 
 The east output registers are held between the egress station and their pins, because the placer otherwise spread them
-along the band up to 160 um from the pins. The release register is a station of its own at mid-length of the release
-path. The report station counts from pin to pin, since its east input registers have no other anchor.
+along the band up to 160 um from the pins. The west report output registers are held at their pins in the same way.
+In release 1.0 they stood up to 90 um from the pins, and their long nets to the west edge crossed the ingress region
+on M6, where the first global route of release 1.1 overflowed. The release register is a station of its own at
+mid-length of the release path. The report station counts from pin to pin, since its east input registers have no
+other anchor. Several station registers hold the complement of their source (names ending in ``_n``), which changes
+neither the bits nor the stages.
 
 Positions are in um, with x from the west edge of the die (270.1 um wide) and y from its south edge. The planned
-position is the midpoint that the script computed at the first global placement of r08. The final midpoint is that of
-the same sources and sinks on the final layout, and the placed position is the centre of the station's registers
-there. Off is the distance from the final midpoint, and along is the station's place on the line from its sources (0)
-to its sinks (1).
+position is the midpoint of the sources and sinks that the script reported at the first global placement of r13. The
+final midpoint is that of the same sources and sinks on the final layout, and the placed position is the centre of
+the station's registers there. Off is the distance from the final midpoint, and along is the station's place on the
+line from its sources (0) to its sinks (1).
 
 =========== ===== ============== ============== ============== ====== =======
 station     bits  planned        final          placed         off    along
                   (x, y)         midpoint       (x, y)
 =========== ===== ============== ============== ============== ====== =======
-egress      362   246.1, 67.5    245.5, 68.0    245.3, 67.5    0.5    0.49
-output      362   257.7, 70.7    257.6, 70.7    256.8, 69.7    1.3    0.46
-completion  58    230.9, 32.8    230.0, 34.0    230.0, 32.9    1.1    0.51
-release     12    126.8, 37.6    126.6, 37.7    126.1, 37.7    0.5    0.50
+egress      362   244.0, 74.8    245.1, 73.2    243.2, 69.7    4.0    0.46
+output      362   256.6, 71.8    256.6, 71.8    255.9, 69.7    2.2    0.46
+completion  58    214.7, 27.5    210.1, 28.6    213.8, 27.4    3.8    0.47
+release     12    118.8, 37.7    119.5, 37.9    118.2, 37.7    1.3    0.51
 report      246   135.0, 38.3    135.0, 38.3    134.2, 55.0    16.8   0.51
+west        246   0.0, 55.4      0.0, 55.4      3.7, 55.4      3.6    0.50
 =========== ===== ============== ============== ============== ====== =======
 
-Every station lies within 1.3 um of its midpoint but the report station, which fills the band, so its centre stands
-16.8 um north of the midpoint. The stations split each bus as a whole and not each bit. The issue register spreads
-from x 109.2 to 249.7, the ``dec_`` registers from 50.9 to 249.6 and the report's east input registers from 132.3 to
-240.4, so the bits of one stage differ in length by up to about 140 um.
+The script keeps each block inside the core and the report station inside the band. The egress and output station blocks
+are 77 um tall, so their centres stand at y 69.7 instead of 73.2 and 71.8, which makes up most of their offset. The
+report station fills the band, so its centre stands 16.8 um north of the midpoint, and the west block stands against the
+west edge of the core, its registers from x 2.9 to 5.6. The completion station stands within 1 um of its planned place,
+and its sources and sinks settled 3.8 um from it later. The stations split each bus as a whole and not each bit. The
+issue register spreads from x 145.6 to 244.5, the ``dec_`` registers from 66.5 to 240.2 and the report's east input
+registers from 158.1 to 267.1, so the bits of one stage differ in length by up to about 170 um.
 
 Repeaters
 ---------
 
 The flow places no bus repeater by script. The only buffers that a script of the flow places are the port buffers, one
-at every port whose net reaches logic (``port_*``, 1,236 in r08), which the buses meet at the ``uop_``, ``cpl_`` and
+at every port whose net reaches logic (``port_*``, 1,205 in r13), which the buses meet at the ``uop_``, ``cpl_`` and
 ``in_cpl_`` pins. Every other buffer on a bus was added by the router's repairs: in the timing-driven global placement,
-in the setup and slew repair of the repair stage, and in the hold repair of the repair stage and after global routing.
-The ECO stage added one buffer to the block and none to a bus.
+in the setup and slew repair of the repair stage, and in the hold repair of the repair stage, after global routing
+and in the ECO stage, which added 11 hold buffers to the block in r13.
 
 The table counts the distinct buffers on the worst path to each end pin of a stage (columns ``port``, ``buf`` and
-``hold`` of ``build/reports/bus_plan.txt``). Where each came from was found by a read-only query that looked up every
-one of them in the databases that the stages of r08 wrote. Hold buffers on these setup paths add delay that the stages
-can spare.
+``hold`` of ``build/reports/bus_plan.txt``). Hold buffers on these setup paths add delay that the stages can spare.
+For r08 each buffer was also traced to the stage of the flow that added it. That query was not repeated for r13, so
+the table gives the report's three columns only.
 
-========== ================================== ====== ========== ========= ======= =============
-bus        stage                              length port       global    repair  hold repair
-                                              (um)   buffers    placement         (repair and
-                                                     (script)                     global route)
-========== ================================== ====== ========== ========= ======= =============
-egress     issue register to station          144.1  0          0         0       19
-egress     station to egress buffer           70.6   0          35        13      0
-egress     station to output register         40.6   0          62        0       0
-egress     egress buffer to output register   47.1   0          0         0       0
-egress     output register to ``uop_`` pin    37.2   362        0         0       0
-egress     credit return to issue             26.7   0          0         0       0
-completion ``cpl_`` pin to input register     114.0  16         0         0       31
-completion input register to in-flight check  27.1   0          2         0       0
-completion input register to station          48.4   0          25        1       0
-completion station to scoreboard queue        69.6   0          7         0       0
-completion station to release register        112.0  0          0         0       0
-release    release register to ordering unit  141.8  0          0         0       0
-report     ``cpl_`` pin to status register    160.4  148        29        0       143
-report     input register to station          132.2  0          52        9       0
-report     station to west output register    89.8   0          0         0       155
-report     output register to ``in_cpl_`` pin 140.9  178        70        0       0
-``dec_``   cracker to skid register           86.1   0          1         0       255
-``dec_``   cracker to lookup stage            148.1  0          1         0       14
-``dec_``   cracker to scoreboard lookup       183.9  0          9         0       0
-========== ================================== ====== ========== ========= ======= =============
+========== ================================== ====== ========== ========== ==========
+bus        stage                              length port       other      hold
+                                              (um)   buffers    buffers    buffers
+                                                     (script)   (repair)   (repair)
+========== ================================== ====== ========== ========== ==========
+egress     issue register to station          121.4  0          78         24
+egress     station to egress buffer           59.1   0          104        82
+egress     station to output register         54.5   0          1          2
+egress     egress buffer to output register   33.0   0          0          2
+egress     output register to ``uop_`` pin    52.6   362        0          0
+egress     credit return to issue             6.5    0          0          0
+completion ``cpl_`` pin to input register     94.0   16         17         15
+completion input register to in-flight check  34.5   0          6          0
+completion input register to station          25.0   0          41         0
+completion station to scoreboard queue        37.5   0          0          6
+completion station to release register        108.9  0          10         0
+release    release register to ordering unit  81.4   0          1          0
+report     ``cpl_`` pin to status register    124.5  178        155        157
+report     input register to station          150.4  0          43         0
+report     station to west output register    159.2  0          242        0
+report     output register to ``in_cpl_`` pin 20.8   107        142        0
+``dec_``   cracker to skid register           61.3   0          31         97
+``dec_``   cracker to lookup stage            107.9  0          20         104
+``dec_``   cracker to scoreboard lookup       184.4  0          8          0
+========== ================================== ====== ========== ========== ==========
 
-Most buffers that placement and repair added split a fan-out, with 6 to 29 loads each on average (a station bit to the
-four egress-buffer entries and the output register, the in-flight read of the report). Only the report bus got buffers
-with a single load, which act as repeaters: 70 on the stage from the west output registers to the ``in_cpl_`` pins,
-between x 85 and 137 among the registers (x 47.9 to 137.3), and 29 on its ``cpl_`` pin stage, between x 235 and 267 near
-the pins. The release register to the ordering unit (141.8 um) and the completion station to the release register (112.0
-um) have no buffer at all and keep 316.4 and 712.7 ps of slack. Hold repair added most on the stage from the cracker to
-the skid register (255 buffers).
+With the west output registers at the pins, the report's long stage is now the one from the station to those
+registers (159.2 um), and repair put 242 buffers on its 246 bits. The stage from the output registers to the
+``in_cpl_`` pins is 20.8 um long. At 139 of its 246 pins repair replaced the script's port buffer with a ``BUFx2``
+of its own, which drives the pin (hand-off netlist), so 107 port buffers remain on that stage. The sign-off's
+electrical check finds a buffer between every port and its logic. The release register to the ordering unit
+(81.4 um) has one buffer and keeps 419.3 ps of slack. Hold repair added most on the report's ``cpl_`` pin stage
+(157 buffers) and on the ``dec_`` bundle's skid and lookup stages (97 and 104).
 
 Stage timing
 ------------
 
-Slack is the worst setup slack at SS (0.63 V, 100 C) on the parasitics extracted from the final layout of r08, with
+Slack is the worst setup slack at SS (0.63 V, 100 C) on the parasitics extracted from the final layout of r13, with
 the 35 ps setup uncertainty and the 5% derates of the constraints. Length is the largest Manhattan distance between
 the start and end of the worst path to each end pin. The M6/M7 share is that of the routed wire of the nets on those
 paths.
@@ -206,31 +218,37 @@ paths.
 bus        stage                              bits   ends   slack (ps) M6/M7
                                                                        share
 ========== ================================== ====== ====== ========== ========
-egress     issue register to station          362    362    845.1      71%
-egress     station to egress buffer           362    1,444  559.0      21%
-egress     station to output register         362    362    858.3      48%
-egress     egress buffer to output register   1,444  361    833.6      8%
-egress     output register to ``uop_`` pin    362    362    508.4      12%
-egress     credit return to issue             1      3      843.1      0%
-completion ``cpl_`` pin to input register     16     16     543.6      72%
-completion input register to in-flight check  16     64     222.8      17%
-completion input register to station          16     58     281.3      30%
-completion station to scoreboard queue        48     555    306.2      27%
-completion station to release register        16     12     712.7      98%
-release    release register to ordering unit  12     80     316.4      60%
-report     ``cpl_`` pin to status register    178    178    427.2      44%
-report     input register to station          194    246    106.1      55%
-report     station to west output register    246    246    813.6      73%
-report     output register to ``in_cpl_`` pin 246    246    229.9      89%
-``dec_``   cracker to skid register           353    354    890.2      38%
-``dec_``   cracker to lookup stage            353    353    811.2      61%
-``dec_``   cracker to scoreboard lookup       19     151    289.1      59%
+egress     issue register to station          362    362    866.1      80%
+egress     station to egress buffer           360    1,440  931.6      42%
+egress     station to output register         362    362    901.5      37%
+egress     egress buffer to output register   1,440  360    867.3      2%
+egress     output register to ``uop_`` pin    362    362    508.2      36%
+egress     credit return to issue             1      3      892.8      0%
+completion ``cpl_`` pin to input register     16     16     521.4      47%
+completion input register to in-flight check  16     64     216.8      17%
+completion input register to station          16     58     173.2      30%
+completion station to scoreboard queue        48     555    608.9      52%
+completion station to release register        16     12     783.4      89%
+release    release register to ordering unit  12     80     419.3      40%
+report     ``cpl_`` pin to status register    178    178    502.2      44%
+report     input register to station          194    246    80.7       77%
+report     station to west output register    246    246    809.6      91%
+report     output register to ``in_cpl_`` pin 246    246    455.8      9%
+``dec_``   cracker to skid register           353    354    817.0      24%
+``dec_``   cracker to lookup stage            353    353    836.1      58%
+``dec_``   cracker to scoreboard lookup       19     133    205.7      66%
 ========== ================================== ====== ====== ========== ========
 
 Every stage meets setup. The worst is the report bus from the east input registers to the report station, at
-106.1 ps, whose path reads the sequence tag from the in-flight table (a 64-to-1 choice) before the station. The worst
-setup slack of the whole block in r08 is 72.6 ps, on a path from the completion tag input register to the count table
-of the issue unit, outside these stages.
+80.7 ps, whose path reads the sequence tag from the in-flight table (a 64-to-1 choice) before the station. The worst
+setup slack of the whole block in the sign-off of r13 is 42.9 ps, on a path from an ingress slot register
+(``u_ingress.slot_word0[97]``) to the wait bits of an ordering entry, outside these stages.
+
+The egress buffer's entries were renamed in release 1.1, and the patterns of ``make bus-plan`` now match their
+micro-op bits but not their ``pair`` bit. The two egress stages through the buffer therefore count 360 bits and
+1,440 ends, and 1,440 bits and 360 ends, where r08 counted 362 and 1,444, and 1,444 and 361. The ``pair`` bits, the
+station's valid bits that feed them and the output register's valid bit that they feed are left out of these two
+stages. The sign-off times them with the rest of the block.
 
 Over each bus, the share of its routed stage wire on M6/M7 is:
 
@@ -238,25 +256,26 @@ Over each bus, the share of its routed stage wire on M6/M7 is:
 bus        wire (um)   on M6/M7    share
                        (um)
 ========== =========== =========== ========
-egress     39,075      15,940      40.8%
-completion 15,400      6,086       39.5%
-release    2,292       1,369       59.7%
-report     79,199      52,493      66.3%
-``dec_``   11,705      6,941       59.3%
+egress     32,197      16,294      50.6%
+completion 13,580      5,322       39.2%
+release    1,283       515         40.1%
+report     76,173      57,328      75.3%
+``dec_``   9,108       5,398       59.3%
 ========== =========== =========== ========
 
-The long stages that the layer range holds keep 55% to 98% of their wire on the pair. The short stages that stay free
-(the egress buffer, the in-flight check, the scoreboard queue) and the port stages, whose nets are not held, bring the
-shares of whole buses down.
+The stages over 100 um that the layer range holds keep 58% to 91% of their wire on the pair. The release path, now
+81.4 um long, keeps 40%. The short stages that stay free (the egress buffer, the in-flight check, the scoreboard
+queue, the west output registers to their pins) and the port stages, whose nets are not held, bring the shares of
+whole buses down.
 
 Latency
 -------
 
-The latencies were measured by the latency run of the testbench (``+test=latency``, seed 1) of commit ``9dd12e1``, built
-in Verilator by ``signoff run signoff/pungwe_seq.toml --only design,bench``, on the RTL. The design and bench checks
-passed (``PASS bench 15 of 15 items passed``). The run sends one transfer into an idle block for each ordered pair of
-classes and each class alone, and prints each slot's latency, counted as doc/interface.rst, "Latency and throughput",
-states.
+The latencies were measured by the latency run of the testbench (``+test=latency``, seed 1) on the RTL of release 1.1,
+built in Verilator by the whole sign-off of r12 (``signoff run signoff/pungwe_seq.toml --record`` at commit
+``1dbdc96``). The design and bench checks passed, the bench check with all 15 of its items. The figures equal those of
+release 1.0. The run sends one transfer into an idle block for each ordered pair of classes and each class alone, and
+prints each slot's latency, counted as doc/interface.rst, "Latency and throughput", states.
 
 ======================= ====== ========== ========== ========== ========== ==========
 slot 0 class            slot 0 slot 1     slot 1     slot 1     slot 1     slot 1
@@ -299,8 +318,8 @@ Figures on the SRAM model
 -------------------------
 
 The SRAM macros have a typical-only timing model, and the constraints derate them by 10%. One stage ends at SRAM pins:
-the ``dec_`` bundle's scoreboard lookup, whose worst slack at the pins of the scoreboard banks is 423.3 ps (column "at
-SRAM pins" of ``build/reports/bus_plan.txt``). That figure is an estimate. The stage's worst slack (289.1 ps) ends at a
+the ``dec_`` bundle's scoreboard lookup, whose worst slack at the pins of the scoreboard banks is 222.0 ps (column "at
+SRAM pins" of ``build/reports/bus_plan.txt``). That figure is an estimate. The stage's worst slack (205.7 ps) ends at a
 register and does not rest on the SRAM model. No other stage starts or ends at an SRAM pin.
 
 Measurement
@@ -314,11 +333,12 @@ length, the buffers on the worst path to each end (port buffers, other buffers a
 each layer and the share on the bus's pair. It also prints each bus's routed wire on its pair from ``bus_layers`` and
 each station of ``bus_stations`` against the midpoint of its sources and sinks. A stage fails when its slack is
 negative or when its patterns match nothing or no timed path joins them, and a bus without routed wire or a station
-whose patterns match nothing fails too. On r08 it ended with ``19 passed, 0 failed``.
+whose patterns match nothing fails too. On r13 it ended with ``19 passed, 0 failed``, with six stations against their
+midpoints.
 
 ``make bus-plan-selftest`` times the same layout with the clock period cut to 900 ps and must see the check fail. On
 r08 it ended with ``16 passed, 3 failed``: the in-flight check at −53.2 ps, the report's input register to station at
-−169.9 ps and its output register to ``in_cpl_`` pin at −46.1 ps.
+−169.9 ps and its output register to ``in_cpl_`` pin at −46.1 ps. It was not run on r13.
 
 Not measured
 ------------
@@ -328,7 +348,9 @@ Not measured
 * Crosstalk on the buses, and the effect of IR drop on their timing.
 * The wire delay of each stage apart from its cell delay. The delays in the layer-pair derivation are computed from
   the layer settings, not extracted.
-* Buffers off the worst path to each end pin, which the repeater counts leave out.
+* Buffers off the worst path to each end pin, which the repeater counts leave out, and the stage of the flow that
+  added each buffer on r13.
+* The egress buffer's ``pair`` bits and the valid bits around them, which the stage patterns no longer match.
 * The latencies on a netlist. The testbench ran on the RTL with one seed, and cycle counts on the layout rest on
   setup being met at every stage.
 * Shift mode, in which no bus carries data.
@@ -337,11 +359,11 @@ Open items
 ----------
 
 * No repeater is placed by script on any bus. The stages meet setup with buffers from placement and repair only, and the
-  release path (141.8 um) has none.
+  release path (81.4 um) has one.
 * The issue register, the cracker's output register and the report's east input registers are spread along the band bit
   by bit, so each station splits its bus as a whole. Holding the issue register in a block of its own would need room
   near the issue logic, which was not tried.
-* Holding the report's west output registers between the station and their pins, as the east output registers are held,
-  left one overflowing gcell at global route, and holding its east input registers as well left two, in trial builds of
-  the revision 2 netlist. The report's port stages (160.4 and 140.9 um) are therefore left as the placer has them.
+* The report's east input registers are left as the placer has them, so its ``cpl_`` pin stage runs 124.5 um.
+  Holding them at their pins as well left two overflowing gcells in trial builds of the revision 2 netlist, and it was
+  not tried again in release 1.1.
 * The share of a bus on its pair counts its short and port stages, which are not held by design.

@@ -7,31 +7,38 @@ has one clock and one supply pair, and is delivered as GDS, a scan-inserted netl
 model for each corner, SPEF for each corner and SDC for each mode. What the block does at its ports is specified in
 doc/interface.rst, and how it is built in doc/plan.rst.
 
-The figures below come from run r08 (runs/r08-revision-2.rst), the layout of revision 2, unless a table says
-otherwise. Its final DEF and GDS were built from the RTL of commit ``0814992`` with the flow of commit ``9dd12e1``
-on 8 threads, and the whole sign-off ran on them at commit ``7f6ab51``. The hand-off views were written from that
-same layout by ``make handoff`` at commit ``6d97228``. Revision 2 adds the completion report outputs
-``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the west edge. Run r09 (runs/r09-release.rst) rebuilt
-everything from a clean checkout of commit ``830f029`` with ``make signoff``, came to the same final DEF, and gave
-``SIGNOFF PASS`` with every own check passing, including the hand-off check of its views.
+The figures below come from run r13 (runs/r12-release-1-1.rst), the final layout of release 1.1, unless a table
+says otherwise. Its final DEF and GDS were built from commit ``b90a050`` on 8 threads, and a later build from a clean
+checkout gave the same layout. The hand-off views were written from that layout by ``make handoff``. Release 1.1
+changes how the block is built (a clock gate for each register group written as a whole, gated SRAM port clocks,
+registers that hold a complement, the west report output registers beside their pins, and scan chains reordered by
+clock arrival), not its function, ports, outline or pins. The completion report outputs ``in_cpl_valid``,
+``in_cpl_data0`` and ``in_cpl_data1`` on the west edge came with revision 2 of release 1.0.
+
+The sign-off of r13 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
+electrical checks, and the project's own checks ran on the same layout. The testbench on the RTL and the netlists,
+equivalence, DRC and LVS ran in the whole sign-off of r12 (commit ``1dbdc96``), the first closed layout of release
+1.1, whose RTL, testbench and synthesized netlist r13 shares. r13 differs from r12 in the order of the scan chains
+and in the hold buffers. Figures carried over from release 1.0 name run r08 or r09 (runs/r08-revision-2.rst,
+runs/r09-release.rst).
 
 Outline
 -------
 
 The block's origin is the south-west corner of the die. The LEF places its origin there (``FOREIGN pungwe_seq 0 0``)
-and has no ``SYMMETRY`` statement. The outline was frozen at RTL freeze and did not change with revision 2.
+and has no ``SYMMETRY`` statement. The outline was frozen at RTL freeze and did not change with revision 2 or
+release 1.1.
 
 ====================== ===================================================== ====================================
 item                   value                                                 source
 ====================== ===================================================== ====================================
-die                    270.054 x 110.700 um, 29,895.0 um2                    sign-off of r08 (``7f6ab51``); LEF
-                                                                             ``SIZE``
-core                   265.734 x 106.380 um (4,921 sites by 394 rows),       sign-off of r08; flow/settings.tcl
+die                    270.054 x 110.700 um, 29,895.0 um2                    sign-off of r13; LEF ``SIZE``
+core                   265.734 x 106.380 um (4,921 sites by 394 rows),       sign-off of r13; flow/settings.tcl
                        lower-left corner at (2.160, 2.160)
-macros                 20 ``fakeregfile_64x64``, 8.36 x 28.0 um each, N and  GDS of r08 (hand-off GDS)
-                       FN, in two rows between x 59.886 and 183.526
-south macro row        y 2.160 to 30.160                                     GDS of r08
-north macro row        y 80.496 to 108.496                                   GDS of r08
+macros                 20 ``fakeregfile_64x64``, 8.36 x 28.0 um each, N and  final DEF of r13, of which the
+                       FN, in two rows between x 59.886 and 183.526          hand-off GDS is the layout
+south macro row        y 2.160 to 30.160                                     final DEF of r13
+north macro row        y 80.496 to 108.496                                   final DEF of r13
 middle band            50.3 um between the rows                              doc/plan.rst, Floorplan
 ====================== ===================================================== ====================================
 
@@ -52,9 +59,9 @@ Pins
 Every signal pin lies on the die boundary and reaches 0.084 um (M4, M5) or 0.070 um (M6) into the block. The M4 and
 M5 pins are 0.024 um wide and the M6 pins 0.032 um. The west and east groups alternate between M4 and M6 from bit to
 bit, in bus-bit order, and each pin is snapped to its layer's track. The exact positions are in the LEF. The table
-gives the spans on which flow/pins.tcl placed the groups, as its log reports them for the r08 layout (flow at
-``9dd12e1``), measured from the south edge for the west and east groups and from the west edge for the south group.
-Every pin of the hand-off LEF lies within them.
+gives the spans on which flow/pins.tcl placed the groups, as its log reports them for the r13 layout, measured from
+the south edge for the west and east groups and from the west edge for the south group. Every pin of the hand-off LEF
+lies within them. Spans, positions and layers are unchanged from release 1.0 (r08).
 
 ================= ======================================== ====== ===== ================ ========= ============
 group             ports                                    edge   pins  span (um)        step (um) each layer
@@ -98,7 +105,7 @@ pairs nearest the middle of the edge, with ``clk`` at x 135.084 um (LEF).
 Routing over the block
 ----------------------
 
-Inside the block, signals and the clock use M2 to M7 (r08: no signal net above M7 and no supply net above M9, sign-off
+Inside the block, signals and the clock use M2 to M7 (r13: no signal net above M7 and no supply net above M9, sign-off
 routing check), and the supply grid uses M1, M2 and M5 to M9. The abstract LEF is written with
 ``write_abstract_lef -bloat_occupied_layers``, which closes every layer that holds any shape over the whole outline.
 Its obstructions therefore cover M1 to M9 and the threshold-voltage layers, each with one rectangle from (0, 0) to
@@ -110,7 +117,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the 25 M9 straps of each net in its own mesh, all
-running south to north. The straps are read from the hand-off LEF of r08.
+running south to north. The straps are read from the hand-off LEF of r13 and are those of release 1.0.
 
 ======= ===== ============ ============ ==================================== ======================
 net     count width (um)   pitch (um)   x of the straps (um)                 y (um)
@@ -121,7 +128,7 @@ net     count width (um)   pitch (um)   x of the straps (um)                 y (
                                         265.16 to 266.76
 ======= ===== ============ ============ ==================================== ======================
 
-The grid below them is set in flow/settings.tcl and did not change with revision 2:
+The grid below them is set in flow/settings.tcl and did not change with revision 2 or release 1.1:
 
 =========== ============ ============ =====================================================
 layer       width (um)   pitch (um)   role
@@ -139,48 +146,79 @@ obstruction covers the whole outline, pins included, so a top-level strap that c
 edge overlaps the obstruction over that margin. Neither way was tried with the top's grid, and how its grid generator
 and router treat the obstruction over the supply pins is open.
 
-The sign-off of r08 judged the static drop at the typical corner (0.70 V), with the power of the testbench's
-workload, 138.2 mW. That power includes the 20 macros at 118.1 mW, each with its Liberty power at that activity plus
-the 1.2 mW that the limits add for it. At 0.70 V this is about 197 mA per instance. Every M9 strap was taken as an
-ideal source over its whole length, so the figures are the drop inside the block alone. The drops of the two levels
-add, and the limit is 3% of the supply (21 mV) on each rail.
+The sign-off judges the static drop at the typical corner (0.70 V) with the power of the testbench's workload, in
+which each macro takes its Liberty power at that activity plus the 1.2 mW that the limits add for it. Every M9 strap
+is taken as an ideal source over its whole length, so the figures are the drop inside the block alone. The drops of
+the two levels add, and the limit is 3% of the supply (21 mV) on each rail.
+
+With the SRAM port clocks gated, the workload no longer bounds the block's power. The macro's Liberty puts its
+energy on the clock pins alone, 1.345 pJ for each edge, and the workload is mostly outer products, which never read
+the scoreboard banks, while a stream of slice operations in one orientation clocks eight banks in every cycle. The
+supply is therefore judged against the block with every macro port clocked in every cycle (doc/plan.rst, Power grid),
+which release 1.0 was.
+
+=========================== ======================== ======================== ===========================
+figure                      workload, r13            every port clocked,      every port clocked,
+                                                     release 1.0 (r09)        release 1.1 (estimate)
+=========================== ======================== ======================== ===========================
+power                       47.97 mW                 138.2 mW                 131.9 mW
+macros, with 1.2 mW each    34.21 mW                 118.1 mW                 118.2 mW
+standard cells              13.76 mW                 20.1 mW                  13.76 mW (as r13)
+current at 0.70 V           68.5 mA                  197 mA                   188 mA
+worst static drop           1.00% (7.03 mV)          2.36% (16.5 mV)          not computed
+=========================== ======================== ======================== ===========================
+
+The estimate takes r13's power without the macros at the workload's activity and gives each of the 20 macros
+4.575 mW on its two clock pins (1.345 pJ on both edges of every 1.176 ns cycle), its other Liberty power as in r13
+(leakage and data pins, 2.65 mW for all 20, from ``power/instances.tsv`` of the sign-off of r13) and the 1.2 mW of
+the limits. The macros then take the power that they took in release 1.0, and the grid is that of release 1.0, on
+which both worst drops lay at macros. The drops of release 1.0 are therefore the block's share at the bound. They
+were not recomputed on the r13 layout.
 
 ======= ============================= ================ ==========================================
-net     block's drop (r08)            left for the top place of the block's worst drop (x, y in um)
+net     block's drop at the bound     left for the top place of the block's worst drop (x, y in um)
+        (r08, 138.2 mW)
 ======= ============================= ================ ==========================================
 ``VDD`` 2.30% (16.1 mV)               0.70% (4.9 mV)   vertical scoreboard, segment 5 (152.616, 16.08)
 ``VSS`` 2.36% (16.5 mV)               0.64% (4.5 mV)   queue bank 0, bits 127:64 (72.426, 94.416)
 ======= ============================= ================ ==========================================
 
-The drops are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure
-``ir_drop_pct`` (2.362%, ``ir_drop_mv`` 16.534). The top's grid must therefore deliver each instance's current with
-at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps, across all 25 straps of each net.
-Both worst drops lie at macros, and the drops equal those of the first release, whose macros took the same 118.1 mW.
-The power, the drop and the share left for the top rest on the SRAM's typical-only model and are estimates.
+The drops are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
+(2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. The top's grid must therefore deliver
+about 188 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
+across all 25 straps of each net. The drops of release 1.0 were computed at 197 mA, more than the estimate.
+
+The sign-off of r13 gives the drop with the workload's power: 0.94% (6.56 mV) on ``VDD`` at the clock leaf buffer
+``clkbuf_leaf_4__014804_`` (237.708, 86.67) and 1.00% (7.03 mV) on ``VSS`` at ``clkbuf_leaf_4__014806_`` (231.984,
+64.26), both in the east zone. This is the workload's drop, with most macro ports idle, and it does not bound the
+block. The power, the drops and the share left for the top rest on the SRAM's typical-only model and are estimates.
 
 Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge and drives one tree, which balances the SRAM clock pins with the
-registers. Port budgets are counted from the mean clock arrival at the registers, not from the ``clk`` pin. The
-insertion delay below is that mean arrival, measured from the pin.
+registers. The tree drives 340 clock gates, one for each register group that is written as a whole and one for each SRAM
+port, enabled by the port's enable. Port budgets are counted from the mean clock arrival at the registers, not from the
+``clk`` pin. The insertion delay below is that mean arrival, measured from the pin.
 
 ====== ============================= ============================ ============================ ==============
 corner mean arrival at the registers Liberty clock tree path,     port registers from the mean ``clk`` pin
        (ps)                          rising, min to max (ps)      (ps)                         capacitance
                                                                                                (fF)
 ====== ============================= ============================ ============================ ==============
-SS     231.3                         191.6 to 230.3               15.4                         8.26
-TT     170.0                         143.4 to 173.0               12.2                         8.44
-FF     136.1                         114.3 to 141.1               9.6                          8.72
+SS     233.6                         189.8 to 235.0               16.0                         11.32
+TT     172.2                         141.5 to 174.2               9.9                          11.53
+FF     138.0                         114.0 to 141.1               9.8                          11.86
 ====== ============================= ============================ ============================ ==============
 
-The arrivals and the port-register spread come from the sign-off report of r08 (figures
+The arrivals and the port-register spread come from the sign-off report of r13 (figures
 ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``, items ``port_skew/func/*``). The clock tree paths and
-the pin capacitance come from the Liberty views of ``6d97228``, at an ideal transition on ``clk``. The sign-off also
-gives a clock skew of 24.8 ps and a clock-pin slew of 37.3 ps at TT. The project's own clock check on the same layout,
-with its own extraction, gives 24.7 ps of skew at SS and 20.0 ps at TT, port registers within 14.6 ps and SRAM clock
-pins within 11.6 ps of the mean at SS, and a clock-pin slew of 41.0 ps at TT (runs/r08-revision-2.rst).
+the pin capacitance come from the Liberty views of r13, at an ideal transition on ``clk``. The sign-off also gives a
+clock skew of 32.0 ps and a clock-pin slew of 36.1 ps at TT. The project's own clock check on the same layout, with
+its own extraction, gives 32.6 ps of skew at SS and 24.0 ps at TT, port registers within 17.5 ps and SRAM clock pins
+within 9.9 ps of the mean at SS, and a clock-pin slew of 40.7 ps at TT. Seven clock gates stand on port paths, with
+135.9 to 194.9 ps of latency at SS. ``make gate-enables`` times the enables of all 340 gates, with +159.2 ps of
+setup at SS and +51.5 ps of hold at FF on r13.
 
 Because the budgets count from the mean arrival, the cluster and the array get their full share of the cycle only
 when the top clocks their registers at the time when the block's own registers are clocked. The top's tree must
@@ -210,7 +248,7 @@ The block forwards the array's status (``cpl_data[95:7]``) to the cluster as com
   cluster must take two reports in every cycle, one on each lane of ``in_cpl_valid``.
 * A completion accepted at edge *c* on lane *l* gives its report on lane *l* in the cycle after edge *c* + 2. The
   latency is exactly 2 in every cycle, whatever the traffic (the testbench's ``FIGURE report_latency_cycles 2`` in
-  the sign-off of r08).
+  the sign-off of r12, on the RTL of release 1.1).
 * A lane's ``in_cpl_data`` word changes only at an edge that puts a report on that lane and holds its value between
   reports, through a reset too. It is unknown after power-up until the first report on its lane, so it is read only
   with its valid bit.
@@ -261,17 +299,20 @@ tags and registers     micro-op tags restart at 0, and the configuration and pre
                        values
 ====================== ==========================================================================================
 
-The testbench's reset test, which resets the block in mid-traffic, passed in the sign-off of r08 on the RTL and on
-the synthesized and final netlists.
+The testbench's reset test, which resets the block in mid-traffic, passed in the sign-off of r12 on the RTL, on the
+synthesized netlist and on the final netlist of r12. The RTL and the synthesized netlist of r13 are those of r12, and
+its final netlist, which differs in scan order and hold buffers, was not simulated with the testbench.
 
 Scan
 ----
 
-The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold all 14,037 flops. The
-chains are stitched in the layout after global placement. Each runs up one half of a vertical strip and down the
-other, taking the flops branch by branch of the clock tree. The RTL therefore ties ``scan_out`` low, and the
-scan-inserted netlist of the hand-off is the reference for test. The ASAP7 scan flop has an inverted output only, so
-a chain with an odd number of flops inverts.
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold all 14,037 flops. The chains
+are stitched in the layout after global placement, each in a vertical strip of the block, and reordered once the clock
+tree is built. The RTL therefore ties ``scan_out`` low, and the scan-inserted netlist of the hand-off is the reference
+for test. The reorder cuts each chain into runs of flops whose clock arrivals step by at most 10 ps and joins the runs
+again in the order of their mean arrival, latest first, so the order of the flops differs from that of release 1.0.
+A chain never ends on a register that samples an input port. The ASAP7 scan flop has an inverted output only, so a
+chain with an odd number of flops inverts.
 
 ========================================= ======= ======================
 chains                                    flops   ``scan_out`` gives
@@ -280,16 +321,16 @@ chains                                    flops   ``scan_out`` gives
 3, 6, 9, 12, 15                           878     the bit as shifted in
 ========================================= ======= ======================
 
-The lengths and polarities come from the project's scan shift simulation of the r08 layout's scan-inserted netlist,
+The lengths and polarities come from the project's scan shift simulation of the r13 layout's scan-inserted netlist,
 the file that ``make handoff`` copies as the hand-off netlist (``make scan-sim``: ``16 passed, 0 failed``, 1,852
-edges at 10 ns with ``scan_en`` high, in the own checks of r08).
+edges at 10 ns with ``scan_en`` high, in the own checks of r13). They are those of release 1.0.
 
 In functional operation ``scan_en`` is held low, and the functional constraints hold it at 0. The chains shift in mode
-``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 505 buffers to
-the 14,091 SE pins (14,037 scan flops and the test enables of 54 clock gates) is timed as an input with the 2 ns
-budget. On r08 the project's scan enable report gives a hold slack of +36.3 ps at SS and +12.6 ps at FF at those pins
-and a worst transition of 154.4 ps against the limit of 320 ps, and the sign-off's worst setup path in shift mode is
-that of ``scan_en``, with 7.354 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
+``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 461 buffers to
+the 14,377 SE pins (14,037 scan flops and the test enables of 340 clock gates) is timed as an input with the 2 ns
+budget. On r13 the project's scan enable report gives a hold slack of +60.8 ps at SS and +29.2 ps at FF at those pins
+and a worst transition of 162.8 ps against the limit of 320 ps, and the sign-off's worst setup path in shift mode is
+that of ``scan_en``, with 7.212 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
 mean clock arrival at the registers and must not change it before that arrival. A capture at 1,176 ps right after a
 change of ``scan_en`` is not constrained in either mode.
 
@@ -330,21 +371,20 @@ must be a signal pin with the right direction and a shape, no other signal pin m
 pins must be on M9 alone. In each Liberty file every port must be a pin or bus with the right direction and width, a
 bus must list its bits in the RTL's order, and no other pin may stand. ``make handoff-selftest`` shows the check
 failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. It was not run on the views of
-r08.
+r13.
 
-On the views of ``6d97228`` on the r08 layout the check gave ``4 passed, 0 failed``: 1,346 signal pins for 1,346
-port bits and 2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty
-files.
+On the views of r13 the check gave ``4 passed, 0 failed``: 1,346 signal pins for 1,346 port bits and 2 supply pins in
+the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
 
 ========================================== ====================================== ==================================
 view                                       how it is made                         what checks it
 ========================================== ====================================== ==================================
-``pungwe_seq.gds``                         copy of the final GDS, merged from     the sign-off of r08, which read a
-                                           the final DEF and the cells' GDS       file with the same SHA-256: DRC,
-                                                                                  LVS by tracing
+``pungwe_seq.gds``                         copy of the final GDS, merged from     none on r13 (same SHA-256 as the
+                                           the final DEF and the cells' GDS       final GDS). DRC and LVS by tracing
+                                                                                  passed on the GDS of r12
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
-                                           without fillers and taps, scan chains  file); sign-off equivalence of
-                                           included                               the layout's netlist (r08)
+                                           without fillers and taps, scan chains  file, r13). Sign-off equivalence
+                                           included                               ran on the layout of r12 only
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -363,32 +403,36 @@ typical Liberty file, with the 10% derate of the constraints. They are estimates
 ``minimum_period`` included.
 
 The SDC files are self-contained and source no other file. flow/handoff_sdc.tcl reads each mode's constraints on the
-final database of r08 with the tree built, where each port budget is set against the mean clock arrival at the
+final database of r13 with the tree built, where each port budget is set against the mean clock arrival at the
 registers, and writes them out with ``write_sdc``. Every port delay then names one register clock pin as its
 reference pin, the one whose arrival was nearest the mean in that session
-(``u_cracker.predicate_register[4].value[10]$_SDFF_PP1_/CLK``), and the clock is propagated. The files state the
+(``issue.entry[58].held_order[0]$_DFF_P_/CLK`` in both files), and the clock is propagated. The files state the
 period, uncertainties, derates, drivers and loads of `Clock`_ bit by bit, and the functional file holds ``scan_en`` at
 0. The driving cell stands on ``clk`` too, and a top that drives the pin from its own tree must leave it out. The
-session read the SS libraries and no extracted parasitics. On the sign-off's timing of r08 that pin is clocked
-3.6 ps before the mean arrival at SS, 2.5 ps at TT and 2.1 ps at FF, so the hand-off SDC places every port budget that
-much earlier than the budgets that the sign-off judged.
+session read the SS libraries and no extracted parasitics. On the sign-off's timing of r13 that pin is clocked
+3.3 ps after the mean arrival at SS, and 0.2 ps and 1.9 ps before it at TT and FF, so the hand-off SDC places every
+port budget that much later at SS, and earlier at TT and FF, than the budgets that the sign-off judged.
 
 The three SPEF files are one extraction. The kit gives one set of RC rules (``rcx_patterns.rules``), which serves the
-slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r08
-notes the same and reads 117.1 pF of wire capacitance at SS and at FF. The files are not byte for byte equal
-(``cmp`` stops at line 1,794,721, and their SHA-256 sums differ), but they differ only in 48 of their 4.2 million
-lines. These are a few capacitances and resistances of 6 of the 79,153 nets, by at most 9% on one resistor segment,
-and the net capacitances add to 126.906 pF in each file. They are differences between runs of one extraction, not
-corners, so a top must take the same parasitics at the slow and the fast corner, with no RC spread between them.
+slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r13
+extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files are not
+(their SHA-256 sums differ, and the FF file has 10 lines more than the other two, of about 3.56 million). Of their
+63,084 nets, 59 differ between SS and FF (3,024 lines) and 19 between SS and TT (340 lines), in the numbering of the
+nodes of a coupled net and in how a few nets are split into segments. Every net has the same total capacitance in
+all three files, and the net capacitances add to 117.303 pF in each. The differences are those between runs of one
+extraction, not corners, so a top must take the same parasitics at the slow and the fast corner, with no RC spread
+between them.
 
 What was not checked:
 
+* The sign-off of r13 ran no DRC, LVS, equivalence or testbench on the netlist. These ran on r12, whose layout
+  differs from r13 in scan order and hold buffers.
 * The kit has no LVS deck, so the sign-off traced metal and vias to the cells' pins and extracted no device, with the
-  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 43,582 markers in 13 rules that
-  stock blocks break too were not judged (r08).
-* The sign-off proved the layout's netlist equal to the synthesized netlist and to the RTL with ``scan_en`` at 0
-  (r08: 614 of 614 outputs and 14,037 of 14,037 registers). The hand-off netlist is written from the same database,
-  but the file itself was not compared, and ``scan_out`` is covered only by the scan shift simulation.
+  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 42,262 markers in 13 rules that
+  stock blocks break too were not judged (r12).
+* The sign-off proved the layout's netlist of r12 equal to the synthesized netlist and to the RTL with ``scan_en`` at
+  0 (614 of 614 outputs and the next states of 14,077 of 14,077 registers). The hand-off netlist of r13 was not
+  compared, and ``scan_out`` is covered only by the scan shift simulation.
 * Nothing compares the LEF's pin positions, layers and size with the floorplan, or its obstructions with the layout.
   The LEF has no antenna data, and the kit has no antenna rules.
 * The timing models were not compared with the sign-off's timing. Whether their constraint arcs include the 35 ps and
@@ -410,47 +454,48 @@ Every arc is referred to the ``clk`` pin and so contains the insertion delay. An
 ``clk``. An output has two clock-to-output arcs. The one with ``sdf_cond`` set to ``1'b1`` holds the earliest times,
 and the other the latest. ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``, a ``min_pulse_width``
 and a ``minimum_period``, which is the period less the worst setup slack inside the block in that session. The table
-gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of
-``6d97228`` on the r08 layout).
+gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r13).
 
 ===================================== ================== ========= ========= =========
 ports                                 arc                SS (ps)   TT (ps)   FF (ps)
 ===================================== ================== ========= ========= =========
-``in_valid``, ``in_data0/1``          setup, largest     92.3      59.2      40.7
-``in_valid``, ``in_data0/1``          hold, largest      136.6     107.3     92.8
-``ord_`` inputs                       setup, largest     67.9      39.0      23.2
-``ord_`` inputs                       hold, largest      124.6     97.3      87.2
-``uop_ready``                         setup              320.8     218.4     167.5
-``uop_ready``                         hold               143.4     107.7     90.6
-``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     76.8      47.9      33.0
-``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      152.4     115.6     95.5
-``cpl_data0/1[95:7]``                 setup, largest     63.3      38.0      18.9
-``cpl_data0/1[95:7]``                 hold, largest      174.0     124.5     100.3
-``rst_n``                             setup              −66.9     −56.8     −48.2
-``rst_n``                             hold               136.7     106.0     87.3
-``scan_in``                           hold, largest      179.1     127.3     102.0
-``in_ready``, ``ord_`` outputs        latest             656.0     462.7     354.1
-``in_ready``, ``ord_`` outputs        earliest           321.9     236.7     187.6
-``in_cpl_valid``, ``in_cpl_data0/1``  latest             605.1     423.7     319.5
-``in_cpl_valid``, ``in_cpl_data0/1``  earliest           315.5     227.5     177.0
-``uop_valid``, ``uop_data0/1``        latest             549.1     403.7     322.5
-``uop_valid``, ``uop_data0/1``        earliest           313.8     227.4     179.5
-``scan_out``                          latest             417.3     299.7     234.3
-``clk``                               ``minimum_period`` 1,103.4   818.5     700.5
+``in_valid``, ``in_data0/1``          setup, largest     166.2     101.0     69.5
+``in_valid``, ``in_data0/1``          hold, largest      140.8     112.0     97.5
+``ord_`` inputs                       setup, largest     52.1      23.7      12.3
+``ord_`` inputs                       hold, largest      138.5     109.9     94.6
+``uop_ready``                         setup              127.6     80.4      54.7
+``uop_ready``                         hold               137.5     108.7     91.7
+``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     47.9      25.2      12.5
+``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      141.4     110.5     94.7
+``cpl_data0/1[95:7]``                 setup, largest     −23.0     −31.0     −30.3
+``cpl_data0/1[95:7]``                 hold, largest      155.6     114.7     98.9
+``rst_n``                             setup              −71.0     −60.9     −52.3
+``rst_n``                             hold               145.1     108.5     92.7
+``scan_in``                           hold, largest      179.9     129.7     103.7
+``in_ready``, ``ord_`` outputs        latest             686.3     494.5     386.3
+``in_ready``, ``ord_`` outputs        earliest           325.9     240.7     191.5
+``in_cpl_valid``, ``in_cpl_data0/1``  latest             396.4     287.9     227.1
+``in_cpl_valid``, ``in_cpl_data0/1``  earliest           308.9     228.2     182.0
+``uop_valid``, ``uop_data0/1``        latest             679.8     492.1     382.5
+``uop_valid``, ``uop_data0/1``        earliest           306.4     225.6     179.6
+``scan_out``                          latest             474.5     346.0     276.2
+``clk``                               ``minimum_period`` 1,140.1   833.0     709.4
 ===================================== ================== ========= ========= =========
 
 The hold arcs are large because they are referred to the pin. Referred to the mean clock arrival at the registers,
 which is one insertion delay later, every hold arc of the table is negative, so an input may change from that arrival
 on, as the minimum budget of 0 ps states. A top whose tree meets the block as `Clock`_ describes sees the budgets that
-the sign-off judged.
+the sign-off judged. With the west report output registers beside their pins, the latest ``in_cpl_`` output arc
+is about 210 ps earlier at SS than in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of
+``uop_valid``, and the ``uop_data`` bits leave earlier.
 
 The model has these limits:
 
 * It covers mode ``func`` alone. ``scan_en`` is held at 0 there and has no arc, so neither shift timing nor the
   ``scan_en`` tree is in any view. Shift at the top must be timed with the block's netlist and SPEF and the shift SDC.
 * Paths inside the block appear only through ``minimum_period``, and hold inside the block is not modelled. The view
-  sessions read a worst setup slack of 72.6 ps at SS and a worst hold slack of 4.9 ps at SS, 7.9 ps at TT and 5.7 ps
-  at FF, against the sign-off's +86.6 ps of setup and 11.8, 11.5 and 8.7 ps of hold. Hold at the top is therefore best
+  sessions read a worst setup slack of 36.0 ps at SS and a worst hold slack of 3.8 ps at SS, 6.4 ps at TT and 4.5 ps
+  at FF, against the sign-off's +42.9 ps of setup and 18.2, 10.0 and 3.4 ps of hold. Hold at the top is therefore best
   confirmed by flat timing of both netlists with their SPEF.
 
 Open points
@@ -461,6 +506,9 @@ Open points
 * The LEF closes M1 to M9 over the whole block, so the top has no routing over it, although the layout leaves room
   between the mesh straps on M8 and M9.
 * The three SPEF files are one extraction, so the views give the top no RC corners (`Hand-off views`_).
-* The reference pin of the hand-off SDC is clocked up to 3.6 ps before the mean arrival that the port budgets were
-  signed off against.
-* The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates.
+* The reference pin of the hand-off SDC is clocked 3.3 ps after the mean arrival that the port budgets were signed
+  off against at SS, and up to 1.9 ps before it at TT and FF.
+* The sign-off of r13 ran no DRC, LVS, equivalence or testbench, which last ran on the layout of r12
+  (`Hand-off views`_).
+* The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates. The power with
+  every macro port clocked is an estimate for release 1.1, and its drop is that of release 1.0 (`Power`_).
