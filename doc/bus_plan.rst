@@ -219,9 +219,9 @@ bus        stage                              bits   ends   slack (ps) M6/M7
                                                                        share
 ========== ================================== ====== ====== ========== ========
 egress     issue register to station          362    362    866.1      80%
-egress     station to egress buffer           360    1,440  931.6      42%
+egress     station to egress buffer           361    1,444  931.6      42%
 egress     station to output register         362    362    901.5      37%
-egress     egress buffer to output register   1,440  360    867.3      2%
+egress     egress buffer to output register   1,444  361    837.9      3%
 egress     output register to ``uop_`` pin    362    362    508.2      36%
 egress     credit return to issue             1      3      892.8      0%
 completion ``cpl_`` pin to input register     16     16     521.4      47%
@@ -244,11 +244,9 @@ Every stage meets setup. The worst is the report bus from the east input registe
 setup slack of the whole block in the sign-off of r13 is 42.9 ps, on a path from an ingress slot register
 (``u_ingress.slot_word0[97]``) to the wait bits of an ordering entry, outside these stages.
 
-The egress buffer's entries were renamed in release 1.1, and the patterns of ``make bus-plan`` now match their
-micro-op bits but not their ``pair`` bit. The two egress stages through the buffer therefore count 360 bits and
-1,440 ends, and 1,440 bits and 360 ends, where r08 counted 362 and 1,444, and 1,444 and 361. The ``pair`` bits, the
-station's valid bits that feed them and the output register's valid bit that they feed are left out of these two
-stages. The sign-off times them with the rest of the block.
+The egress buffer's entries stand in a generate block in release 1.1, and the pattern of ``make bus-plan`` matches
+their micro-op bits and their ``pair`` bit, which has no index. The two stages through the buffer count 361 bits and
+1,444 ends, and 1,444 bits and 361 ends, as in r08.
 
 Over each bus, the share of its routed stage wire on M6/M7 is:
 
@@ -350,7 +348,6 @@ Not measured
   the layer settings, not extracted.
 * Buffers off the worst path to each end pin, which the repeater counts leave out, and the stage of the flow that
   added each buffer on r13.
-* The egress buffer's ``pair`` bits and the valid bits around them, which the stage patterns no longer match.
 * The latencies on a netlist. The testbench ran on the RTL with one seed, and cycle counts on the layout rest on
   setup being met at every stage.
 * Shift mode, in which no bus carries data.
