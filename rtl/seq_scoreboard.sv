@@ -727,9 +727,8 @@ module seq_scoreboard (
     end
   end
 
-  // the read stage of an orientation loads in every cycle that may read it, also when the read goes to the queue
-  // head of the other one. Its registers are used only in the cycle after a read of their own orientation, which
-  // always loads them, so the extra loads are never seen.
+  // the read stage of an orientation loads only with a read of its banks. Loads in cycles that cannot be seen let
+  // synthesis change what the registers hold in those cycles, and equivalence could then pair them with nothing.
   logic [1:0] stage_enable;
 
   for (genvar o = 0; o < 2; o++) begin : read_stage
@@ -739,7 +738,7 @@ module seq_scoreboard (
     logic       write;
     logic [7:0] segments;
 
-    assign stage_enable[o] = queue_pop || look_wants[o] || next_wants[o];
+    assign stage_enable[o] = read_enable[o];
 
     seq_clock_gate stage_gate (
       .clk        (clk),
