@@ -102,6 +102,10 @@ set bus_stations {
                {ports {^in_cpl_}}
                {ports {^in_cpl_}}
 }
+# the report station stands short of the midpoint, towards the completion ports: its first stage reads the sequence
+# tag out of the in-flight table and has the least slack of the buses, and at the midpoint the block met the decode
+# bus in the middle of the band, where global routing overflowed at its west edge
+set station_along {report 0.4}
 # a station block is as tall as its bits need to enter and leave on M6, on this share of its tracks, and its cells
 # take this share of its area
 set station_track_pitch 0.064
@@ -144,8 +148,10 @@ set scan_hold_margin 4
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # global route: M6 carries the buses and M7 their drops and the straps, with no cell pins on either, so little is
-# held back there. At 25% on M4 one horizontal gcell edge in the middle of the band stayed one track over.
-set groute_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.25 M6 0.0 M7 0.1}
+# held back there. The report station block, 246 registers in a column the height of the band, sends its outputs
+# west from one edge, and with a quarter of M2 and a fifth of M4 held back, gcell edges along that edge stayed a
+# track over on M2 and M4.
+set groute_adjustments {M2 0.2 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.1}
 set groute_iterations 50
 
 # layer pairs of the buses, held from global route on, and the registers that start their stages

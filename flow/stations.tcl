@@ -74,8 +74,9 @@ foreach {bus stations sources sinks} $bus_stations {
     }
     lassign [centre $from] source_x source_y
     lassign [centre $to] sink_x sink_y
-    set mid_x [expr {($source_x + $sink_x) / 2}]
-    set mid_y [expr {($source_y + $sink_y) / 2}]
+    set along [expr {[dict exists $station_along $bus] ? [dict get $station_along $bus] : 0.5}]
+    set mid_x [expr {$source_x + $along * ($sink_x - $source_x)}]
+    set mid_y [expr {$source_y + $along * ($sink_y - $source_y)}]
 
     # the block is tall enough for every bit to enter and leave on its own horizontal track, and as wide as its
     # cells then need
