@@ -307,8 +307,9 @@ Utilization is standard-cell plus macro area over core area, after scan insertio
 freeze from the netlist then synthesized: after the scan swap it holds 8,238.9 um2 of standard cells and 72.7 um2 of
 taps, and the 20 macros take 4,681.6 um2, 12,993.2 um2 in all. At the starting 46% this asks for a core of 28,246 um2,
 which at 2.5:1 is 265.7 x 106.3 um. Rounded up to whole sites (0.054 um) and rows (0.270 um), the core is 265.734 x
-106.380 um and the starting utilization was 45.96%. Revision 2 keeps the outline and raises the starting
-utilization to 54.9% (10,851 um2 of standard cells after the scan swap). The trial floorplan had used the planned 260.0 x 104.2 um, on
+106.380 um and the starting utilization was 45.96%. Revision 2 kept the outline and raised the utilization to 54.9%
+(10,851 um2 of standard cells after the scan swap). Release 1.1 brings it back to 49.8% in the same outline (9,387
+um2), with a clock gate for each register group in place of hold multiplexers (runs/r12-release-1-1.rst). The trial floorplan had used the planned 260.0 x 104.2 um, on
 which the same netlist placed at 48.6% (runs/r02-placement.rst).
 
 Power grid
@@ -384,8 +385,10 @@ Sizes
 ===================== ============================================================================
 item                  size
 ===================== ============================================================================
-cells                 65,661 synthesized with revision 2 (52,444 before it), without the 20 macros
+cells                 49,183 synthesized in release 1.1 (65,661 in release 1.0, 52,444 before revision 2),
+                      without the 20 macros
 flops                 14,037 (10,775 before revision 2)
+clock gates           340, 40 of them at the SRAM ports
 macros                20, 4,682 um2
 ``ORDER_DEPTH``       8, the floor of the accepted 8 to 24
 ===================== ============================================================================
@@ -394,8 +397,10 @@ The first plan asked for about 50,000 cells, which ``ORDER_DEPTH`` 8 met with 52
 about 8,000 cells more, or 60,000 in all. Synthesis gives 13,217 more (runs/r08-revision-2.rst). The 3,262 new flops
 each come with an inverter, since the kit's plain flop has an inverted output only, and the count table (256 flops),
 the row group of each in-flight entry (128) and the held sequence tag of the queue bypass (32) were left out of the
-estimate. The rest are the hold and read multiplexers of the in-flight table's 2,048 sequence-tag bits. The planned
-size is therefore about 66,000 cells, and the frozen outline holds it at 54.9% utilization after scan insertion.
+estimate. The rest are the hold and read multiplexers of the in-flight table's 2,048 sequence-tag bits. Release 1.1
+replaces the hold multiplexers of every table written one entry at a time with a clock gate for each entry, and
+stores the complement where a register copies another, which takes the count to 49,183, back within the first
+plan's 50,000. The frozen outline holds it at 49.8% utilization after scan insertion.
 The limits set 100,000 cells as a ceiling for synthesis settings, which move the count by up to half.
 
 RTL freeze
