@@ -7,38 +7,40 @@ has one clock and one supply pair, and is delivered as GDS, a scan-inserted netl
 model for each corner, SPEF for each corner and SDC for each mode. What the block does at its ports is specified in
 doc/interface.rst, and how it is built in doc/plan.rst.
 
-The figures below come from run r13 (runs/r12-release-1-1.rst), the final layout of release 1.1, unless a table
-says otherwise. Its final DEF and GDS were built from commit ``b90a050`` on 8 threads, and a later build from a clean
-checkout gave the same layout. The hand-off views were written from that layout by ``make handoff``. Release 1.1
-changes how the block is built (a clock gate for each register group written as a whole, gated SRAM port clocks,
-registers that hold a complement, the west report output registers beside their pins, and scan chains reordered by
-clock arrival), not its function, ports, outline or pins. The completion report outputs ``in_cpl_valid``,
-``in_cpl_data0`` and ``in_cpl_data1`` on the west edge came with revision 2 of release 1.0.
+The figures below come from run r15 (runs/r12-release-1-1.rst), the final layout of release 1.1, unless a table
+says otherwise. Its final DEF and GDS were built from commit ``3c6f4ff``, and the hand-off views were written from that
+layout by ``make handoff``. Release 1.1 changes how the block is built (a clock gate for each register group written
+as a whole, gated SRAM port clocks, registers that hold a complement, a scoreboard read stage that loads only with a
+read of its banks, the west report output registers beside their pins, the report station nearer the ``cpl_`` pins,
+and scan chains reordered by clock arrival), not its function, ports, outline or pins. The completion report outputs
+``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the west edge came with revision 2 of release 1.0.
 
-The sign-off of r13 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
-electrical checks, and the project's own checks ran on the same layout. The testbench on the RTL and the netlists,
-equivalence, DRC and LVS ran in the whole sign-off of r12 (commit ``1dbdc96``), the first closed layout of release
-1.1, whose RTL, testbench and synthesized netlist r13 shares. r13 differs from r12 in the order of the scan chains
-and in the hold buffers. Figures carried over from release 1.0 name run r08 or r09 (runs/r08-revision-2.rst,
-runs/r09-release.rst).
+The sign-off of r15 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
+electrical checks, which all passed, and the project's own checks ran on the same layout, where only the clock check
+failed (`Clock`_). The testbench ran on the RTL of r15 in the sign-off's lock, design, bench, coverage
+and mutant checks on commit ``62f07bf``, whose RTL r15 builds, and all of them passed. The testbench on the netlists,
+equivalence, DRC and LVS last ran in the whole sign-off of r12 (commit ``1dbdc96``), the first closed layout of release
+1.1. r15 differs from r12 in the scoreboard's read stage (``62f07bf``) and therefore in its synthesized netlist
+(49,183 cells against 49,212), its placement, routing, scan order and hold buffers. Figures carried over from release
+1.0 name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst).
 
 Outline
 -------
 
 The block's origin is the south-west corner of the die. The LEF places its origin there (``FOREIGN pungwe_seq 0 0``)
 and has no ``SYMMETRY`` statement. The outline was frozen at RTL freeze and did not change with revision 2 or
-release 1.1.
+release 1.1. Every item of the table is unchanged from r13.
 
 ====================== ===================================================== ====================================
 item                   value                                                 source
 ====================== ===================================================== ====================================
-die                    270.054 x 110.700 um, 29,895.0 um2                    sign-off of r13; LEF ``SIZE``
-core                   265.734 x 106.380 um (4,921 sites by 394 rows),       sign-off of r13; flow/settings.tcl
+die                    270.054 x 110.700 um, 29,895.0 um2                    sign-off of r15; LEF ``SIZE``
+core                   265.734 x 106.380 um (4,921 sites by 394 rows),       sign-off of r15; flow/settings.tcl
                        lower-left corner at (2.160, 2.160)
-macros                 20 ``fakeregfile_64x64``, 8.36 x 28.0 um each, N and  final DEF of r13, of which the
+macros                 20 ``fakeregfile_64x64``, 8.36 x 28.0 um each, N and  final DEF of r15, of which the
                        FN, in two rows between x 59.886 and 183.526          hand-off GDS is the layout
-south macro row        y 2.160 to 30.160                                     final DEF of r13
-north macro row        y 80.496 to 108.496                                   final DEF of r13
+south macro row        y 2.160 to 30.160                                     final DEF of r15
+north macro row        y 80.496 to 108.496                                   final DEF of r15
 middle band            50.3 um between the rows                              doc/plan.rst, Floorplan
 ====================== ===================================================== ====================================
 
@@ -59,9 +61,10 @@ Pins
 Every signal pin lies on the die boundary and reaches 0.084 um (M4, M5) or 0.070 um (M6) into the block. The M4 and
 M5 pins are 0.024 um wide and the M6 pins 0.032 um. The west and east groups alternate between M4 and M6 from bit to
 bit, in bus-bit order, and each pin is snapped to its layer's track. The exact positions are in the LEF. The table
-gives the spans on which flow/pins.tcl placed the groups, as its log reports them for the r13 layout, measured from
+gives the spans on which flow/pins.tcl placed the groups, as its log reports them for the r15 layout, measured from
 the south edge for the west and east groups and from the west edge for the south group. Every pin of the hand-off LEF
-lies within them. Spans, positions and layers are unchanged from release 1.0 (r08).
+lies within them. Spans, positions and layers are unchanged from release 1.0 (r08), and the hand-off LEF of r15 is
+the same file, byte for byte, as that of r13.
 
 ================= ======================================== ====== ===== ================ ========= ============
 group             ports                                    edge   pins  span (um)        step (um) each layer
@@ -105,7 +108,7 @@ pairs nearest the middle of the edge, with ``clk`` at x 135.084 um (LEF).
 Routing over the block
 ----------------------
 
-Inside the block, signals and the clock use M2 to M7 (r13: no signal net above M7 and no supply net above M9, sign-off
+Inside the block, signals and the clock use M2 to M7 (r15: no signal net above M7 and no supply net above M9, sign-off
 routing check), and the supply grid uses M1, M2 and M5 to M9. The abstract LEF is written with
 ``write_abstract_lef -bloat_occupied_layers``, which closes every layer that holds any shape over the whole outline.
 Its obstructions therefore cover M1 to M9 and the threshold-voltage layers, each with one rectangle from (0, 0) to
@@ -117,7 +120,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the 25 M9 straps of each net in its own mesh, all
-running south to north. The straps are read from the hand-off LEF of r13 and are those of release 1.0.
+running south to north. The straps are read from the hand-off LEF of r15 and are those of release 1.0.
 
 ======= ===== ============ ============ ==================================== ======================
 net     count width (um)   pitch (um)   x of the straps (um)                 y (um)
@@ -158,22 +161,24 @@ supply is therefore judged against the block with every macro port clocked in ev
 which release 1.0 was.
 
 =========================== ======================== ======================== ===========================
-figure                      workload, r13            every port clocked,      every port clocked,
-                                                     release 1.0 (r09)        release 1.1 (estimate)
+figure                      workload, r15            every port clocked,      every port clocked,
+                                                     release 1.0 (r09)        release 1.1 (estimate, r15)
 =========================== ======================== ======================== ===========================
-power                       47.97 mW                 138.2 mW                 131.9 mW
+power                       48.37 mW                 138.2 mW                 132.3 mW
 macros, with 1.2 mW each    34.21 mW                 118.1 mW                 118.2 mW
-standard cells              13.76 mW                 20.1 mW                  13.76 mW (as r13)
-current at 0.70 V           68.5 mA                  197 mA                   188 mA
-worst static drop           1.00% (7.03 mV)          2.36% (16.5 mV)          not computed
+standard cells              14.16 mW                 20.1 mW                  14.16 mW (as r15)
+current at 0.70 V           69.1 mA                  197 mA                   189 mA
+worst static drop           0.97% (6.82 mV)          2.36% (16.5 mV)          not computed
 =========================== ======================== ======================== ===========================
 
-The estimate takes r13's power without the macros at the workload's activity and gives each of the 20 macros
-4.575 mW on its two clock pins (1.345 pJ on both edges of every 1.176 ns cycle), its other Liberty power as in r13
-(leakage and data pins, 2.65 mW for all 20, from ``power/instances.tsv`` of the sign-off of r13) and the 1.2 mW of
-the limits. The macros then take the power that they took in release 1.0, and the grid is that of release 1.0, on
-which both worst drops lay at macros. The drops of release 1.0 are therefore the block's share at the bound. They
-were not recomputed on the r13 layout.
+The estimate takes r15's power without the macros at the workload's activity and gives each of the 20 macros
+4.575 mW on its two clock pins (1.345 pJ on both edges of every 1.176 ns cycle), its other Liberty power as in r15
+(leakage and data pins, 2.65 mW for all 20, from ``power/instances.tsv`` and the clock pins' activity of the sign-off
+of r15) and the 1.2 mW of the limits: 14.16 + 91.50 + 2.65 + 24.0 = 132.3 mW. The macro figures are those of r13,
+and the estimate rose from r13's 131.9 mW because the standard cells take 0.40 mW more than the 13.76 mW of r13. The
+macros then take the power that they took in release 1.0, and the grid is that of release 1.0, on which both worst
+drops lay at macros. The drops of release 1.0 are therefore the block's share at the bound. They were not recomputed
+on the r15 layout.
 
 ======= ============================= ================ ==========================================
 net     block's drop at the bound     left for the top place of the block's worst drop (x, y in um)
@@ -185,13 +190,14 @@ net     block's drop at the bound     left for the top place of the block's wors
 
 The drops are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
 (2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. The top's grid must therefore deliver
-about 188 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
+about 189 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
 across all 25 straps of each net. The drops of release 1.0 were computed at 197 mA, more than the estimate.
 
-The sign-off of r13 gives the drop with the workload's power: 0.94% (6.56 mV) on ``VDD`` at the clock leaf buffer
-``clkbuf_leaf_4__014804_`` (237.708, 86.67) and 1.00% (7.03 mV) on ``VSS`` at ``clkbuf_leaf_4__014806_`` (231.984,
-64.26), both in the east zone. This is the workload's drop, with most macro ports idle, and it does not bound the
-block. The power, the drops and the share left for the top rest on the SRAM's typical-only model and are estimates.
+The sign-off of r15 gives the drop with the workload's power: 0.90% (6.33 mV) on ``VDD`` at the queue macro
+``u_iq.bank[1].half[1].memory.macro_cell`` (72.426, 16.08) in the south row, and 0.97% (6.82 mV) on ``VSS`` at the
+clock leaf buffer ``clkbuf_leaf_6__014781_`` (221.616, 65.34) in the east zone. This is the workload's drop, with most
+macro ports idle, and it does not bound the block. The power, the drops and the share left for the top rest on the
+SRAM's typical-only model and are estimates.
 
 Clock
 -----
@@ -206,19 +212,25 @@ corner mean arrival at the registers Liberty clock tree path,     port registers
        (ps)                          rising, min to max (ps)      (ps)                         capacitance
                                                                                                (fF)
 ====== ============================= ============================ ============================ ==============
-SS     233.6                         189.8 to 235.0               16.0                         11.32
-TT     172.2                         141.5 to 174.2               9.9                          11.53
-FF     138.0                         114.0 to 141.1               9.8                          11.86
+SS     237.4                         187.1 to 248.8               20.1                         10.23
+TT     175.2                         139.7 to 187.9               17.9                         10.41
+FF     140.7                         112.4 to 154.4               16.2                         10.69
 ====== ============================= ============================ ============================ ==============
 
-The arrivals and the port-register spread come from the sign-off report of r13 (figures
-``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``, items ``port_skew/func/*``). The clock tree paths and
-the pin capacitance come from the Liberty views of r13, at an ideal transition on ``clk``. The sign-off also gives a
-clock skew of 32.0 ps and a clock-pin slew of 36.1 ps at TT. The project's own clock check on the same layout, with
-its own extraction, gives 32.6 ps of skew at SS and 24.0 ps at TT, port registers within 17.5 ps and SRAM clock pins
-within 9.9 ps of the mean at SS, and a clock-pin slew of 40.7 ps at TT. Seven clock gates stand on port paths, with
-135.9 to 194.9 ps of latency at SS. ``make gate-enables`` times the enables of all 340 gates, with +159.2 ps of
-setup at SS and +51.5 ps of hold at FF on r13.
+The arrivals and the port-register spread come from the sign-off report of r15 (figures
+``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``, items ``port_skew/func/*``, each against a limit of
+58.8 ps). The clock tree paths and the pin capacitance come from the Liberty views of r15, at an ideal transition on
+``clk``. The sign-off's clock check passes on r15. It also records a clock skew of 44.4 ps, which it does not judge,
+and a clock-pin slew of 39.5 ps at TT.
+
+The project's own clock check fails on r15. With its own extraction, the skew over all register clock pins is
+44.8 ps at SS against the 40 ps that the tree builder is given (32.6 ps on r13), while 37.5 ps at TT and 33.9 ps at
+FF pass. The latest sinks are the registers of in-flight entry 45, which spread over 115 um behind one clock gate.
+The miss stands in signoff/pending until it is closed. The skew is timed inside the block by the sign-off's slack
+check, which passes. The check's other items pass at every corner: at SS the port registers lie within 19.6 ps and the
+SRAM clock pins within 14.6 ps of the mean, against 30 ps for each, and the clock-pin slew at TT is 41.3 ps. Seven clock
+gates stand on port paths, with 133.6 to 205.2 ps of latency at SS. ``make gate-enables`` times the enables of all
+340 gates, with +153.1 ps of setup at SS and +38.0 ps of hold at FF on r15.
 
 Because the budgets count from the mean arrival, the cluster and the array get their full share of the cycle only
 when the top clocks their registers at the time when the block's own registers are clocked. The top's tree must
@@ -247,8 +259,8 @@ The block forwards the array's status (``cpl_data[95:7]``) to the cluster as com
 * The channel has no ready, and a report cannot be refused. The block takes two completions in every cycle, so the
   cluster must take two reports in every cycle, one on each lane of ``in_cpl_valid``.
 * A completion accepted at edge *c* on lane *l* gives its report on lane *l* in the cycle after edge *c* + 2. The
-  latency is exactly 2 in every cycle, whatever the traffic (the testbench's ``FIGURE report_latency_cycles 2`` in
-  the sign-off of r12, on the RTL of release 1.1).
+  latency is exactly 2 in every cycle, whatever the traffic (the testbench's ``FIGURE report_latency_cycles 2`` on
+  the RTL of r15, as in the sign-off of r12).
 * A lane's ``in_cpl_data`` word changes only at an edge that puts a report on that lane and holds its value between
   reports, through a reset too. It is unknown after power-up until the first report on its lane, so it is read only
   with its valid bit.
@@ -299,9 +311,9 @@ tags and registers     micro-op tags restart at 0, and the configuration and pre
                        values
 ====================== ==========================================================================================
 
-The testbench's reset test, which resets the block in mid-traffic, passed in the sign-off of r12 on the RTL, on the
-synthesized netlist and on the final netlist of r12. The RTL and the synthesized netlist of r13 are those of r12, and
-its final netlist, which differs in scan order and hold buffers, was not simulated with the testbench.
+The testbench's reset test, which resets the block in mid-traffic, passed on the RTL of r15 (bench check on commit
+``62f07bf``), and in the sign-off of r12 on the RTL, the synthesized netlist and the final netlist of r12. The
+synthesized and final netlists of r15 were not simulated with the testbench.
 
 Scan
 ----
@@ -321,16 +333,16 @@ chains                                    flops   ``scan_out`` gives
 3, 6, 9, 12, 15                           878     the bit as shifted in
 ========================================= ======= ======================
 
-The lengths and polarities come from the project's scan shift simulation of the r13 layout's scan-inserted netlist,
+The lengths and polarities come from the project's scan shift simulation of the r15 layout's scan-inserted netlist,
 the file that ``make handoff`` copies as the hand-off netlist (``make scan-sim``: ``16 passed, 0 failed``, 1,852
-edges at 10 ns with ``scan_en`` high, in the own checks of r13). They are those of release 1.0.
+edges at 10 ns with ``scan_en`` high, in the own checks of r15). They are unchanged from r13 and release 1.0.
 
 In functional operation ``scan_en`` is held low, and the functional constraints hold it at 0. The chains shift in mode
-``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 461 buffers to
+``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 552 buffers to
 the 14,377 SE pins (14,037 scan flops and the test enables of 340 clock gates) is timed as an input with the 2 ns
-budget. On r13 the project's scan enable report gives a hold slack of +60.8 ps at SS and +29.2 ps at FF at those pins
-and a worst transition of 162.8 ps against the limit of 320 ps, and the sign-off's worst setup path in shift mode is
-that of ``scan_en``, with 7.212 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
+budget. On r15 the project's scan enable report gives a hold slack of +23.9 ps at SS and +12.4 ps at FF at those pins
+and a worst transition of 169.6 ps against the limit of 320 ps, and the sign-off's worst setup path in shift mode is
+that of ``scan_en``, with 7.185 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
 mean clock arrival at the registers and must not change it before that arrival. A capture at 1,176 ps right after a
 change of ``scan_en`` is not constrained in either mode.
 
@@ -371,20 +383,20 @@ must be a signal pin with the right direction and a shape, no other signal pin m
 pins must be on M9 alone. In each Liberty file every port must be a pin or bus with the right direction and width, a
 bus must list its bits in the RTL's order, and no other pin may stand. ``make handoff-selftest`` shows the check
 failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. It was not run on the views of
-r13.
+r13 or r15.
 
-On the views of r13 the check gave ``4 passed, 0 failed``: 1,346 signal pins for 1,346 port bits and 2 supply pins in
-the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
+On the views of r15 the check gave ``4 passed, 0 failed``, as on r13: 1,346 signal pins for 1,346 port bits and
+2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
 
 ========================================== ====================================== ==================================
 view                                       how it is made                         what checks it
 ========================================== ====================================== ==================================
-``pungwe_seq.gds``                         copy of the final GDS, merged from     none on r13 (same SHA-256 as the
+``pungwe_seq.gds``                         copy of the final GDS, merged from     none on r15 (same bytes as the
                                            the final DEF and the cells' GDS       final GDS). DRC and LVS by tracing
-                                                                                  passed on the GDS of r12
+                                                                                  last passed on the GDS of r12
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
-                                           without fillers and taps, scan chains  file, r13). Sign-off equivalence
-                                           included                               ran on the layout of r12 only
+                                           without fillers and taps, scan chains  file, r15). Sign-off equivalence
+                                           included                               last ran on the layout of r12
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -403,36 +415,39 @@ typical Liberty file, with the 10% derate of the constraints. They are estimates
 ``minimum_period`` included.
 
 The SDC files are self-contained and source no other file. flow/handoff_sdc.tcl reads each mode's constraints on the
-final database of r13 with the tree built, where each port budget is set against the mean clock arrival at the
+final database of r15 with the tree built, where each port budget is set against the mean clock arrival at the
 registers, and writes them out with ``write_sdc``. Every port delay then names one register clock pin as its
 reference pin, the one whose arrival was nearest the mean in that session
-(``issue.entry[58].held_order[0]$_DFF_P_/CLK`` in both files), and the clock is propagated. The files state the
+(``issue.entry[15].held_order[4]$_DFF_P_/CLK`` in both files), and the clock is propagated. The files state the
 period, uncertainties, derates, drivers and loads of `Clock`_ bit by bit, and the functional file holds ``scan_en`` at
 0. The driving cell stands on ``clk`` too, and a top that drives the pin from its own tree must leave it out. The
-session read the SS libraries and no extracted parasitics. On the sign-off's timing of r13 that pin is clocked
-3.3 ps after the mean arrival at SS, and 0.2 ps and 1.9 ps before it at TT and FF, so the hand-off SDC places every
-port budget that much later at SS, and earlier at TT and FF, than the budgets that the sign-off judged.
+session read the SS libraries and no extracted parasitics. On the sign-off's timing of r15 that pin is clocked
+12.7 ps after the mean arrival at SS, 5.7 ps after it at TT and 1.0 ps after it at FF, so the hand-off SDC places
+every port budget that much later than the budgets that the sign-off judged. On r13 the pin of that session lay
+within 3.3 ps of the mean at every corner.
 
 The three SPEF files are one extraction. The kit gives one set of RC rules (``rcx_patterns.rules``), which serves the
-slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r13
-extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files are not
-(their SHA-256 sums differ, and the FF file has 10 lines more than the other two, of about 3.56 million). Of their
-63,084 nets, 59 differ between SS and FF (3,024 lines) and 19 between SS and TT (340 lines), in the numbering of the
-nodes of a coupled net and in how a few nets are split into segments. Every net has the same total capacitance in
-all three files, and the net capacitances add to 117.303 pF in each. The differences are those between runs of one
+slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r15
+extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files of r15 are not
+(their SHA-256 sums differ, and the TT and FF files have 2 and 8 lines more than the SS file, of about 3.76 million).
+Of their 63,884 nets, 44 differ between SS and FF (2,678 lines) and 29 between SS and TT (994 lines), in the numbering
+of the nodes of a coupled net and in how a few nets are split into segments. Every net has the same total capacitance
+in all three files, and the net capacitances add to 126.970 pF in each. The differences are those between runs of one
 extraction, not corners, so a top must take the same parasitics at the slow and the fast corner, with no RC spread
 between them.
 
 What was not checked:
 
-* The sign-off of r13 ran no DRC, LVS, equivalence or testbench on the netlist. These ran on r12, whose layout
-  differs from r13 in scan order and hold buffers.
+* The sign-off of r15 ran no DRC, LVS, equivalence or testbench on the netlist. These last ran on r12, whose RTL,
+  netlist and layout differ from r15's (`Pungwe-SEQ integration`_).
 * The kit has no LVS deck, so the sign-off traced metal and vias to the cells' pins and extracted no device, with the
   SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 42,262 markers in 13 rules that
   stock blocks break too were not judged (r12).
 * The sign-off proved the layout's netlist of r12 equal to the synthesized netlist and to the RTL with ``scan_en`` at
-  0 (614 of 614 outputs and the next states of 14,077 of 14,077 registers). The hand-off netlist of r13 was not
-  compared, and ``scan_out`` is covered only by the scan shift simulation.
+  0 (614 of 614 outputs and the next states of 14,077 of 14,077 registers). The hand-off netlist of r15 was not
+  compared by the sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow,
+  before the clock tree, equal to the RTL with ``scan_en`` at 0. ``scan_out`` is covered only by the scan shift
+  simulation.
 * Nothing compares the LEF's pin positions, layers and size with the floorplan, or its obstructions with the layout.
   The LEF has no antenna data, and the kit has no antenna rules.
 * The timing models were not compared with the sign-off's timing. Whether their constraint arcs include the 35 ps and
@@ -454,49 +469,49 @@ Every arc is referred to the ``clk`` pin and so contains the insertion delay. An
 ``clk``. An output has two clock-to-output arcs. The one with ``sdf_cond`` set to ``1'b1`` holds the earliest times,
 and the other the latest. ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``, a ``min_pulse_width``
 and a ``minimum_period``, which is the period less the worst setup slack inside the block in that session. The table
-gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r13).
+gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r15).
 
 ===================================== ================== ========= ========= =========
 ports                                 arc                SS (ps)   TT (ps)   FF (ps)
 ===================================== ================== ========= ========= =========
-``in_valid``, ``in_data0/1``          setup, largest     166.2     101.0     69.5
-``in_valid``, ``in_data0/1``          hold, largest      140.8     112.0     97.5
-``ord_`` inputs                       setup, largest     52.1      23.7      12.3
-``ord_`` inputs                       hold, largest      138.5     109.9     94.6
-``uop_ready``                         setup              127.6     80.4      54.7
-``uop_ready``                         hold               137.5     108.7     91.7
-``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     47.9      25.2      12.5
-``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      141.4     110.5     94.7
-``cpl_data0/1[95:7]``                 setup, largest     −23.0     −31.0     −30.3
-``cpl_data0/1[95:7]``                 hold, largest      155.6     114.7     98.9
-``rst_n``                             setup              −71.0     −60.9     −52.3
-``rst_n``                             hold               145.1     108.5     92.7
-``scan_in``                           hold, largest      179.9     129.7     103.7
-``in_ready``, ``ord_`` outputs        latest             686.3     494.5     386.3
-``in_ready``, ``ord_`` outputs        earliest           325.9     240.7     191.5
-``in_cpl_valid``, ``in_cpl_data0/1``  latest             396.4     287.9     227.1
-``in_cpl_valid``, ``in_cpl_data0/1``  earliest           308.9     228.2     182.0
-``uop_valid``, ``uop_data0/1``        latest             679.8     492.1     382.5
-``uop_valid``, ``uop_data0/1``        earliest           306.4     225.6     179.6
-``scan_out``                          latest             474.5     346.0     276.2
-``clk``                               ``minimum_period`` 1,140.1   833.0     709.4
+``in_valid``, ``in_data0/1``          setup, largest     196.3     127.8     87.5
+``in_valid``, ``in_data0/1``          hold, largest      152.4     122.3     105.1
+``ord_`` inputs                       setup, largest     44.4      24.2      9.2
+``ord_`` inputs                       hold, largest      160.5     126.7     106.4
+``uop_ready``                         setup              126.2     77.0      51.7
+``uop_ready``                         hold               139.0     110.7     97.4
+``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     42.8      15.4      3.3
+``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      151.1     115.5     99.8
+``cpl_data0/1[95:7]``                 setup, largest     −35.5     −37.8     −37.7
+``cpl_data0/1[95:7]``                 hold, largest      169.2     129.2     106.9
+``rst_n``                             setup              −51.5     −53.2     −50.4
+``rst_n``                             hold               130.2     104.3     92.3
+``scan_in``                           hold, largest      185.7     133.3     107.6
+``in_ready``, ``ord_`` outputs        latest             621.7     450.5     352.4
+``in_ready``, ``ord_`` outputs        earliest           320.3     237.9     191.1
+``in_cpl_valid``, ``in_cpl_data0/1``  latest             374.1     274.4     218.1
+``in_cpl_valid``, ``in_cpl_data0/1``  earliest           306.5     226.8     181.8
+``uop_valid``, ``uop_data0/1``        latest             605.5     450.0     361.1
+``uop_valid``, ``uop_data0/1``        earliest           327.1     238.5     188.0
+``scan_out``                          latest             490.6     349.9     273.0
+``clk``                               ``minimum_period`` 1,112.0   820.6     695.4
 ===================================== ================== ========= ========= =========
 
 The hold arcs are large because they are referred to the pin. Referred to the mean clock arrival at the registers,
 which is one insertion delay later, every hold arc of the table is negative, so an input may change from that arrival
 on, as the minimum budget of 0 ps states. A top whose tree meets the block as `Clock`_ describes sees the budgets that
 the sign-off judged. With the west report output registers beside their pins, the latest ``in_cpl_`` output arc
-is about 210 ps earlier at SS than in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of
-``uop_valid``, and the ``uop_data`` bits leave earlier.
+is about 230 ps earlier at SS than in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of
+``uop_valid`` (605.5 ps at SS), and the ``uop_data`` bits leave by 409.9 ps.
 
 The model has these limits:
 
 * It covers mode ``func`` alone. ``scan_en`` is held at 0 there and has no arc, so neither shift timing nor the
   ``scan_en`` tree is in any view. Shift at the top must be timed with the block's netlist and SPEF and the shift SDC.
 * Paths inside the block appear only through ``minimum_period``, and hold inside the block is not modelled. The view
-  sessions read a worst setup slack of 36.0 ps at SS and a worst hold slack of 3.8 ps at SS, 6.4 ps at TT and 4.5 ps
-  at FF, against the sign-off's +42.9 ps of setup and 18.2, 10.0 and 3.4 ps of hold. Hold at the top is therefore best
-  confirmed by flat timing of both netlists with their SPEF.
+  sessions of r15 read a worst setup slack of 64.0 ps at SS and a worst hold slack of 5.5 ps at SS, 5.8 ps at TT and
+  4.4 ps at FF, against the sign-off's +75.5 ps of setup and 8.9, 10.1 and 3.0 ps of hold. Hold at the top is
+  therefore best confirmed by flat timing of both netlists with their SPEF.
 
 Open points
 -----------
@@ -506,9 +521,11 @@ Open points
 * The LEF closes M1 to M9 over the whole block, so the top has no routing over it, although the layout leaves room
   between the mesh straps on M8 and M9.
 * The three SPEF files are one extraction, so the views give the top no RC corners (`Hand-off views`_).
-* The reference pin of the hand-off SDC is clocked 3.3 ps after the mean arrival that the port budgets were signed
-  off against at SS, and up to 1.9 ps before it at TT and FF.
-* The sign-off of r13 ran no DRC, LVS, equivalence or testbench, which last ran on the layout of r12
+* The reference pin of the hand-off SDC is clocked 12.7 ps after the mean arrival that the port budgets were signed
+  off against at SS, 5.7 ps after it at TT and 1.0 ps after it at FF (r15).
+* The project's own clock check fails on r15 with 44.8 ps of register skew at SS against 40 ps, and the miss stands in
+  signoff/pending (`Clock`_).
+* The sign-off of r15 ran no DRC, LVS, equivalence or testbench on the netlist, which last ran on the layout of r12
   (`Hand-off views`_).
 * The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates. The power with
   every macro port clocked is an estimate for release 1.1, and its drop is that of release 1.0 (`Power`_).
