@@ -18,10 +18,9 @@ and scan chains reordered by clock arrival), not its function, ports, outline or
 The sign-off of r15 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
 electrical checks, which all passed, and the project's own checks ran on the same layout, where only the clock check
 failed (`Clock`_). The testbench ran on the RTL of r15 in the sign-off's lock, design, bench, coverage
-and mutant checks on commit ``62f07bf``, whose RTL r15 builds, and all of them passed. The testbench on the netlists,
-equivalence, DRC and LVS last ran in the whole sign-off of r12 (commit ``1dbdc96``), the first closed layout of release
-1.1. r15 differs from r12 in the scoreboard's read stage (``62f07bf``) and therefore in its synthesized netlist
-(49,183 cells against 49,212), its placement, routing, scan order and hold buffers. Figures carried over from release
+and mutant checks on commit ``62f07bf``, whose RTL r15 builds, and all of them passed. Run r16 rebuilt the same final
+DEF from a clean checkout of commit ``2b8853a`` and ran the whole sign-off on it, the testbench on the netlists,
+equivalence, DRC and LVS included: ``SIGNOFF PASS`` with 29 checks passed (runs/r16-release-1-1.rst). Figures carried over from release
 1.0 name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst).
 
 Outline
@@ -260,7 +259,7 @@ The block forwards the array's status (``cpl_data[95:7]``) to the cluster as com
   cluster must take two reports in every cycle, one on each lane of ``in_cpl_valid``.
 * A completion accepted at edge *c* on lane *l* gives its report on lane *l* in the cycle after edge *c* + 2. The
   latency is exactly 2 in every cycle, whatever the traffic (the testbench's ``FIGURE report_latency_cycles 2`` on
-  the RTL of r15, as in the sign-off of r12).
+  the RTL of r15, and in the sign-off of r16).
 * A lane's ``in_cpl_data`` word changes only at an edge that puts a report on that lane and holds its value between
   reports, through a reset too. It is unknown after power-up until the first report on its lane, so it is read only
   with its valid bit.
@@ -312,8 +311,7 @@ tags and registers     micro-op tags restart at 0, and the configuration and pre
 ====================== ==========================================================================================
 
 The testbench's reset test, which resets the block in mid-traffic, passed on the RTL of r15 (bench check on commit
-``62f07bf``), and in the sign-off of r12 on the RTL, the synthesized netlist and the final netlist of r12. The
-synthesized and final netlists of r15 were not simulated with the testbench.
+``62f07bf``), and in the sign-off of r16 on the RTL, the synthesized netlist and the final netlist of that layout.
 
 Scan
 ----
@@ -393,10 +391,10 @@ view                                       how it is made                       
 ========================================== ====================================== ==================================
 ``pungwe_seq.gds``                         copy of the final GDS, merged from     none on r15 (same bytes as the
                                            the final DEF and the cells' GDS       final GDS). DRC and LVS by tracing
-                                                                                  last passed on the GDS of r12
+                                                                                  passed on the GDS of r16
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
                                            without fillers and taps, scan chains  file, r15). Sign-off equivalence
-                                           included                               last ran on the layout of r12
+                                           included                               passed on the layout of r16
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -438,14 +436,11 @@ between them.
 
 What was not checked:
 
-* The sign-off of r15 ran no DRC, LVS, equivalence or testbench on the netlist. These last ran on r12, whose RTL,
-  netlist and layout differ from r15's (`Pungwe-SEQ integration`_).
 * The kit has no LVS deck, so the sign-off traced metal and vias to the cells' pins and extracted no device, with the
-  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 42,262 markers in 13 rules that
-  stock blocks break too were not judged (r12).
-* The sign-off proved the layout's netlist of r12 equal to the synthesized netlist and to the RTL with ``scan_en`` at
-  0 (614 of 614 outputs and the next states of 14,077 of 14,077 registers). The hand-off netlist of r15 was not
-  compared by the sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow,
+  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 43,316 markers in 14 rules that
+  stock blocks break too were not judged (r16).
+* The sign-off of r16 proved the layout's netlist equal to the synthesized netlist and to the RTL with ``scan_en`` at
+  0. The hand-off netlist, written from the same database, was not compared by the sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow,
   before the clock tree, equal to the RTL with ``scan_en`` at 0. ``scan_out`` is covered only by the scan shift
   simulation.
 * Nothing compares the LEF's pin positions, layers and size with the floorplan, or its obstructions with the layout.
@@ -525,7 +520,5 @@ Open points
   off against at SS, 5.7 ps after it at TT and 1.0 ps after it at FF (r15).
 * The project's own clock check fails on r15 with 44.8 ps of register skew at SS against 40 ps, and the miss stands in
   signoff/pending (`Clock`_).
-* The sign-off of r15 ran no DRC, LVS, equivalence or testbench on the netlist, which last ran on the layout of r12
-  (`Hand-off views`_).
 * The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates. The power with
   every macro port clocked is an estimate for release 1.1, and its drop is that of release 1.0 (`Power`_).

@@ -21,6 +21,10 @@ r10 `r09-release`_         release, PASS  +86.6      0        +8.7 (FF)  0      
 r11 `r11-attribution`_     r09 netlist    n/a        n/a      n/a        n/a      n/a 9,377 (synth)
 r12 `r12-release-1-1`_     SIGNOFF PASS   +69.7      0        +4.2 (FF)  0        0   10,046
 r13 `r12-release-1-1`_     layout checks  +42.9      0        +3.4 (FF)  0        n/a 10,031
+r14 `r12-release-1-1`_     SIGNOFF PASS   +42.9      0        +3.4 (FF)  0        0   10,031
+r15 `r12-release-1-1`_     layout checks  +75.5      0        +3.0 (FF)  0        n/a 10,061
+r16 `r16-release-1-1`_     SIGNOFF PASS   +75.5      0        +3.0 (FF)  0        0   10,061
+r17 `r16-release-1-1`_     release        +75.5      0        +3.0 (FF)  0        0   10,061
 === ====================== ============== ========== ======== ========== ======== === ==========
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -34,3 +38,4 @@ r13 `r12-release-1-1`_     layout checks  +42.9      0        +3.4 (FF)  0      
 .. _r09-release: r09-release.rst
 .. _r11-attribution: r11-attribution.rst
 .. _r12-release-1-1: r12-release-1-1.rst
+.. _r16-release-1-1: r16-release-1-1.rst
