@@ -36,7 +36,7 @@ export DESIGN_TOP = $(TOP)
 export SDC_FILE = $(FUNC_SDC)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-selftest picture model ci-flow equiv tool-check FORCE
-.PHONY: cts route gds final layout-picture signoff slack clock-report vt-share bus-plan bus-plan-selftest
+.PHONY: cts route gds final layout-picture signoff slack clock-report clock-spread vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
 .PHONY: gate-enables gate-enables-selftest
@@ -155,6 +155,14 @@ REPORT_DB ?= $(FINAL).odb
 
 clock-report: $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	INPUT_DB=$(REPORT_DB) SDC_FILE=$(FUNC_SDC) $(PNR) scripts/clock_report.tcl
+
+# register arrival at SS by clock-gate branch, and the path to the latest sinks stage by stage; TRACE_SINKS names
+# clock pins to trace instead, so that two databases can be compared
+clock-spread: | $(LIB_FILES)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	INPUT_DB=$(REPORT_DB) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(REPORT_DIR)/clock_branches.csv $(PNR) scripts/clock_gate_spread.tcl \
+	    > $(LOG_DIR)/clock_spread.log 2>&1 || { tail -20 $(LOG_DIR)/clock_spread.log; exit 1; }
+	grep -v -e '^\[' -e '^read ' $(LOG_DIR)/clock_spread.log | tee $(REPORT_DIR)/clock_spread.txt
 
 vt-share: | $(LIB_FILES)
 	INPUT_DB=$(REPORT_DB) $(PNR) scripts/vt_share.tcl
