@@ -39,7 +39,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: cts route gds final layout-picture signoff slack clock-report vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
-.PHONY: gate-enables gate-enables-selftest
+.PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
@@ -158,6 +158,54 @@ clock-report: $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 
 vt-share: | $(LIB_FILES)
 	INPUT_DB=$(REPORT_DB) $(PNR) scripts/vt_share.tcl
+
+# static drop of each rail at the typical corner with every macro port clocked in every cycle, the standard cells
+# taking their power from a sign-off run's table; MACRO_POWER=workload gives the macros the table's power instead
+INSTANCE_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+LIMITS_FILE = signoff/$(TOP).limits.toml
+MACRO_POWER ?= bound
+
+# $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension
+ir_run = rm -f $(4).txt && INPUT_DB=$(REPORT_DB) SDC_FILE=$(FUNC_SDC) INSTANCE_POWER=$(1) LIMITS_FILE=$(2) MACRO_POWER=$(3) \
+    VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt $(PNR) scripts/ir_bound.tcl > $(4).log 2>&1
+
+ir-bound: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(REPORT_DIR)/ir_$(MACRO_POWER)) || status=1; \
+	sed -n '/^database:/,/^power:/p;/^macro internal/p' $(REPORT_DIR)/ir_$(MACRO_POWER).log; \
+	if test -f $(REPORT_DIR)/ir_$(MACRO_POWER).txt; then cat $(REPORT_DIR)/ir_$(MACRO_POWER).txt; \
+	else tail -n 20 $(REPORT_DIR)/ir_$(MACRO_POWER).log; fi; \
+	exit $$status
+
+# the workload's power must pass; with ten times the limits' share for each macro, with one macro missing from the
+# table and with a line of it cut short, the check must fail
+IR_SELFTEST_DIR = $(BUILD)/selftest/ir_bound
+
+ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
+	rm -rf $(IR_SELFTEST_DIR)
+	mkdir -p $(IR_SELFTEST_DIR)
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_SELFTEST_DIR)/workload) \
+	    || { tail -n 20 $(IR_SELFTEST_DIR)/workload.log; exit 1; }
+	tail -n 1 $(IR_SELFTEST_DIR)/workload.txt | grep -x '2 passed, 0 failed'
+	sed 's/^\(macro_mw\.fakeregfile_64x64 = \)1\.2$$/\112.0/' $(LIMITS_FILE) > $(IR_SELFTEST_DIR)/heavy.limits.toml
+	diff $(LIMITS_FILE) $(IR_SELFTEST_DIR)/heavy.limits.toml | grep -x '> macro_mw.fakeregfile_64x64 = 12.0'
+	grep -v '^u_iq\.bank\[0\]\.half\[1\]\.memory\.macro_cell	' $(INSTANCE_POWER) > $(IR_SELFTEST_DIR)/missing.tsv
+	test $$(( $$(wc -l < $(INSTANCE_POWER)) - $$(wc -l < $(IR_SELFTEST_DIR)/missing.tsv) )) = 1
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { NF = 5 } 1' $(INSTANCE_POWER) > $(IR_SELFTEST_DIR)/short.tsv
+	diff $(INSTANCE_POWER) $(IR_SELFTEST_DIR)/short.tsv | grep -c '^[<>]' | grep -qx 2
+	if $(call ir_run,$(INSTANCE_POWER),$(IR_SELFTEST_DIR)/heavy.limits.toml,workload,$(IR_SELFTEST_DIR)/heavy); then \
+	    echo "the drop check passed the workload with 12 mW added for each macro"; exit 1; fi
+	grep '^FAIL' $(IR_SELFTEST_DIR)/heavy.txt
+	tail -n 1 $(IR_SELFTEST_DIR)/heavy.txt | grep -x '[0-9]* passed, [1-9][0-9]* failed'
+	@for case in 'missing:has no power entry' 'short:line 1000: 5 fields'; do \
+	    name=$${case%%:*}; \
+	    if $(call ir_run,$(IR_SELFTEST_DIR)/$$name.tsv,$(LIMITS_FILE),bound,$(IR_SELFTEST_DIR)/$$name); then \
+	        echo "the drop check passed the $$name table"; exit 1; fi; \
+	    test ! -f $(IR_SELFTEST_DIR)/$$name.txt; \
+	    grep "$${case#*:}" $(IR_SELFTEST_DIR)/$$name.log || { tail -n 20 $(IR_SELFTEST_DIR)/$$name.log; exit 1; }; \
+	done
+	@echo "the drop check failed on the heavy macros and on both bad tables, as it must"
 
 # each cross-block bus stage by stage, on the final layout's extracted wires at SS
 bus-plan: | $(LIB_FILES)

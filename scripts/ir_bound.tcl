@@ -1,0 +1,271 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set inputs [list $::env(INPUT_DB) $::env(SDC_FILE) $::env(INSTANCE_POWER) $::env(LIMITS_FILE) {*}$::env(TYPICAL_LIB_FILES)]
+foreach path $inputs {
+    if {![file isfile $path]} { error "missing input $path" }
+}
+set macro_power $::env(MACRO_POWER)
+if {$macro_power ni {bound workload}} { error "MACRO_POWER is bound or workload, not $macro_power" }
+
+# typical corner
+foreach library $::env(TYPICAL_LIB_FILES) {
+    read_liberty $library
+}
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set block [ord::get_db_block]
+
+# the group that opens at the first brace after index start
+proc group_text {text start} {
+    set open [string first "\{" $text $start]
+    if {$open < 0} { error "Liberty group without a body" }
+    set depth 0
+    for {set i $open} {$i < [string length $text]} {incr i} {
+        switch -- [string index $text $i] {
+            "\{" { incr depth }
+            "\}" { if {[incr depth -1] == 0} { return [string range $text $open $i] } }
+        }
+    }
+    error "Liberty group not closed"
+}
+
+# supply voltage, the same in every typical library
+set supply {}
+foreach library $::env(TYPICAL_LIB_FILES) {
+    set handle [open $library]
+    set head [read $handle 20000]
+    close $handle
+    if {![regexp {\mnom_voltage\s*:\s*([0-9.eE+-]+)\s*;} $head -> voltage]} { error "no nom_voltage in $library" }
+    lappend supply $voltage
+}
+if {[llength [lsort -unique -real $supply]] != 1} { error "typical libraries differ in voltage: [lsort -unique -real $supply]" }
+set supply [lindex $supply 0]
+
+# energy of one cycle on the macro clock pins, the largest rising and falling entries of their Liberty tables
+set macro_library {}
+foreach library $::env(TYPICAL_LIB_FILES) {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    if {[regexp -indices "\\mcell\\s*\\(\\s*\"?$macro_master\"?\\s*\\)" $text found]} {
+        set macro_library $library
+        break
+    }
+}
+if {$macro_library eq ""} { error "no Liberty of $macro_master among the typical libraries" }
+if {![regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(ff|pf)\s*\)} $text -> load_scale load_unit]} {
+    error "no capacitive_load_unit in $macro_library"
+}
+if {![regexp {voltage_unit\s*:\s*"1(m?V)"} $text -> voltage_unit]} { error "no voltage_unit in $macro_library" }
+set energy_unit [expr {$load_scale * ($load_unit eq "pf" ? 1e-12 : 1e-15) * ($voltage_unit eq "V" ? 1.0 : 1e-3)}]
+set cell_text [group_text $text [lindex $found 1]]
+set cycle_energy 0.0
+foreach name $macro_clock_pins {
+    if {![regexp -indices "\\mpin\\s*\\(\\s*\"?$name\"?\\s*\\)" $cell_text found]} { error "no pin $name in $macro_library" }
+    set pin_text [group_text $cell_text [lindex $found 1]]
+    foreach edge {rise_power fall_power} {
+        set largest {}
+        foreach match [regexp -all -indices -inline "\\m$edge\\s*\\(" $pin_text] {
+            set table [group_text $pin_text [lindex $match 1]]
+            if {![regexp {values\s*\(([^)]*)\)} $table -> values]} { error "$edge of $name without values" }
+            foreach value [regexp -all -inline {[-0-9.eE+]+} [string map {\\ { }} $values]] {
+                if {$largest eq "" || $value > $largest} { set largest $value }
+            }
+        }
+        if {$largest eq ""} { error "no $edge on $name in $macro_library" }
+        set cycle_energy [expr {$cycle_energy + $largest * $energy_unit}]
+    }
+}
+
+# every port clocked in every cycle of the functional clock
+set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+set macro_clock_bound [expr {$cycle_energy / $period}]
+
+# power added for each macro by the limits
+set limits {}
+set section {}
+set handle [open $::env(LIMITS_FILE)]
+foreach line [split [read $handle] \n] {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {[regexp {^\[([^\]]+)\]$} $line -> section]} continue
+    if {[regexp {^([A-Za-z0-9_.]+)\s*=\s*(.+)$} $line -> key value]} { dict set limits "$section.$key" $value }
+}
+close $handle
+foreach key [list power.macro_mw.$macro_master limits.ir_drop_pct] {
+    if {![dict exists $limits $key] || ![string is double -strict [dict get $limits $key]]} {
+        error "no number for $key in $::env(LIMITS_FILE)"
+    }
+}
+set limit_power [expr {[dict get $limits power.macro_mw.$macro_master] * 1e-3}]
+set drop_limit_pct [dict get $limits limits.ir_drop_pct]
+
+# power of each instance from the sign-off run's table, in watts
+set table [dict create]
+set handle [open $::env(INSTANCE_POWER)]
+set header [split [gets $handle] \t]
+if {$header ne {instance cell internal_w switching_w leakage_w total_w}} {
+    error "unexpected columns in $::env(INSTANCE_POWER): $header"
+}
+set number 1
+while {[gets $handle line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 6} { error "$::env(INSTANCE_POWER) line $number: [llength $fields] fields" }
+    lassign $fields name cell internal switching leakage total
+    foreach value [list $internal $switching $leakage $total] {
+        if {![regexp {^[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]} { error "$::env(INSTANCE_POWER) line $number: bad power $value" }
+    }
+    if {abs($internal + $switching + $leakage - $total) > 1e-12 + 1e-6 * $total} {
+        error "$::env(INSTANCE_POWER) line $number: parts do not add up to the total"
+    }
+    if {[dict exists $table $name]} { error "$::env(INSTANCE_POWER) line $number: $name listed twice" }
+    dict set table $name [list $cell $switching $leakage $total]
+}
+close $handle
+
+# every instance gets its power; macros get the bound or the workload's figure, each with the limits' share
+set cell_power 0.0
+set macro_clock_power 0.0
+set macro_other_power 0.0
+set macro_replaced_power 0.0
+set macros 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $table $name]} { error "$name has no power entry in $::env(INSTANCE_POWER)" }
+    lassign [dict get $table $name] cell switching leakage total
+    dict unset table $name
+    if {$cell ne $master} { error "$name is $master in the database and $cell in $::env(INSTANCE_POWER)" }
+    if {$master eq $macro_master} {
+        incr macros
+        # the table does not split the internal power between clock and data pins, so the bound
+        # replaces all of it by the clock pins' power
+        if {$macro_power eq "bound"} {
+            set clock $macro_clock_bound
+            set other [expr {$switching + $leakage}]
+            set macro_replaced_power [expr {$macro_replaced_power + $total - $other}]
+        } else {
+            set clock 0.0
+            set other $total
+        }
+        set power [expr {$clock + $other + $limit_power}]
+        set macro_clock_power [expr {$macro_clock_power + $clock}]
+        set macro_other_power [expr {$macro_other_power + $other}]
+    } else {
+        set power $total
+        set cell_power [expr {$cell_power + $power}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+}
+if {[dict size $table]} {
+    error "[dict size $table] entries of $::env(INSTANCE_POWER) name no instance of the database, first [lindex [dict keys $table] 0]"
+}
+if {!$macros} { error "no $macro_master in $::env(INPUT_DB)" }
+set macro_limit_power [expr {$macros * $limit_power}]
+set total_power [expr {$cell_power + $macro_clock_power + $macro_other_power + $macro_limit_power}]
+set current [expr {$total_power / $supply}]
+
+# sources: each net's pins are its M9 straps, and where a net has pins the analysis holds every node of their shapes
+# at the supply, whatever the source type. Every M9 shape of the net must therefore lie inside a pin, so that each
+# strap is a source over its whole length
+proc inside {box boxes} {
+    foreach other $boxes {
+        if {[$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax] && [$box yMin] >= [$other yMin]
+            && [$box yMax] <= [$other yMax]} { return 1 }
+    }
+    return 0
+}
+set nets {VDD VSS}
+set strap_count {}
+foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "no net $net_name" }
+    set pins {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M9"} { error "$net_name has a pin on [[$box getTechLayer] getName]" }
+                lappend pins $box
+            }
+        }
+    }
+    set straps 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            if {![inside $box $pins]} { error "an M9 strap of $net_name is not wholly a pin" }
+            incr straps
+        }
+    }
+    if {!$straps} { error "$net_name has no M9 strap" }
+    dict set strap_count $net_name $straps
+}
+
+puts "database: $::env(INPUT_DB)"
+puts "instance power: $::env(INSTANCE_POWER)"
+puts "macro power: $macro_power"
+puts [format "supply %.3f V, clock period %.3f ns" $supply [expr {$period * 1e9}]]
+puts [format "macro clock pins %s: %.4g pJ a cycle in all, %.4f mW a macro when clocked in every cycle" \
+    [join $macro_clock_pins ", "] [expr {$cycle_energy * 1e12}] [expr {$macro_clock_bound * 1e3}]]
+if {$macro_power eq "bound"} {
+    set macro_text [format "%.2f mW on their clock pins and %.2f mW other" [expr {$macro_clock_power * 1e3}] \
+        [expr {$macro_other_power * 1e3}]]
+} else {
+    set macro_text [format "%.2f mW as in the table" [expr {$macro_other_power * 1e3}]]
+}
+puts [format "power: standard cells %.2f mW, %d macros %s, %.2f mW from the limits, total %.2f mW" \
+    [expr {$cell_power * 1e3}] $macros $macro_text [expr {$macro_limit_power * 1e3}] [expr {$total_power * 1e3}]]
+if {$macro_power eq "bound"} {
+    puts [format "macro internal power of the table, replaced by the clock pins: %.2f mW" [expr {$macro_replaced_power * 1e3}]]
+}
+
+# static drop of each rail
+set voltage_dir $::env(VOLTAGE_DIR)
+file mkdir $voltage_dir
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set results {}
+set failed 0
+foreach net_name $nets {
+    set voltage_file [file join $voltage_dir $net_name.voltage.csv]
+    file delete $voltage_file
+    with_output_to_variable report { analyze_power_grid -net $net_name -voltage_file $voltage_file }
+    puts $report
+    if {![regexp {Total power\s*:\s*([0-9.eE+-]+)} $report -> analyzed_power]} { error "no total power in the analysis of $net_name" }
+    if {abs($analyzed_power - $total_power) > 0.005 * $total_power} {
+        error [format "the analysis of %s took %.4g W, not the %.4g W that was set" $net_name $analyzed_power $total_power]
+    }
+
+    # worst instance pin on the rail
+    set handle [open $voltage_file]
+    if {[gets $handle] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "unexpected columns in $voltage_file" }
+    set worst -1.0
+    set rows 0
+    while {[gets $handle line] >= 0} {
+        lassign [split $line ,] name terminal layer x y voltage
+        if {![string is double -strict $voltage]} { error "$voltage_file: bad line $line" }
+        set drop [expr {$net_name eq "VSS" ? $voltage : $supply - $voltage}]
+        if {$drop > $worst} { set worst $drop; set place [list [string map {\\ {}} $name] $x $y] }
+        incr rows
+    }
+    close $handle
+    if {!$rows} { error "no instance pins in $voltage_file" }
+    lassign $place name x y
+    set pct [expr {100.0 * $worst / $supply}]
+    set verdict [expr {$pct <= $drop_limit_pct ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failed }
+    lappend results [format "%s %s: %.1f mA from %d M9 straps, worst drop %.2f mV (%.3f%% of %.2f V, at most %.1f%%) at %s (%.3f, %.3f)" \
+        $verdict $net_name [expr {$current * 1e3}] [dict get $strap_count $net_name] [expr {$worst * 1e3}] $pct $supply \
+        $drop_limit_pct $name $x $y]
+}
+
+set handle [open $::env(REPORT_FILE) w]
+foreach line [concat $results [list "[expr {[llength $nets] - $failed}] passed, $failed failed"]] {
+    puts $line
+    puts $handle $line
+}
+close $handle
+if {$failed} { exit 1 }
