@@ -159,43 +159,72 @@ the scoreboard banks, while a stream of slice operations in one orientation cloc
 supply is therefore judged against the block with every macro port clocked in every cycle (doc/plan.rst, Power grid),
 which release 1.0 was.
 
-=========================== ======================== ======================== ===========================
-figure                      workload, r15            every port clocked,      every port clocked,
-                                                     release 1.0 (r09)        release 1.1 (estimate, r15)
-=========================== ======================== ======================== ===========================
-power                       48.37 mW                 138.2 mW                 132.3 mW
-macros, with 1.2 mW each    34.21 mW                 118.1 mW                 118.2 mW
-standard cells              14.16 mW                 20.1 mW                  14.16 mW (as r15)
-current at 0.70 V           69.1 mA                  197 mA                   189 mA
-worst static drop           0.97% (6.82 mV)          2.36% (16.5 mV)          not computed
-=========================== ======================== ======================== ===========================
+The sign-off measures the drop at the workload's power only. The drop of release 1.1 at the bound is the project's
+own estimate, made by ``make ir-bound`` with the router's power-grid analysis on the r16 layout (the final layout of
+release 1.1). The estimate takes the power of every standard cell from the instance power table of the sign-off of r16
+(``power/instances.tsv``, at the workload's activity). Each of the 20 macros gets 4.575 mW on its two clock pins
+(1.345 pJ on both edges of every 1.176 ns cycle, from the Liberty and the functional SDC), its leakage and switching
+power from the same table (2.61 mW for all 20) and the 1.2 mW of the limits. The analysis runs at the typical
+corner with the flow's layer and via resistances, and holds every M9 strap at 0.70 V over its whole length, as the
+sign-off does. ``make ir-bound MACRO_POWER=workload`` gives the macros the table's power instead, which puts the
+estimate beside the sign-off's own figures for the same layout and power.
 
-The estimate takes r15's power without the macros at the workload's activity and gives each of the 20 macros
-4.575 mW on its two clock pins (1.345 pJ on both edges of every 1.176 ns cycle), its other Liberty power as in r15
-(leakage and data pins, 2.65 mW for all 20, from ``power/instances.tsv`` and the clock pins' activity of the sign-off
-of r15) and the 1.2 mW of the limits: 14.16 + 91.50 + 2.65 + 24.0 = 132.3 mW. The macro figures are those of r13,
-and the estimate rose from r13's 131.9 mW because the standard cells take 0.40 mW more than the 13.76 mW of r13. The
-macros then take the power that they took in release 1.0, and the grid is that of release 1.0, on which both worst
-drops lay at macros. The drops of release 1.0 are therefore the block's share at the bound. They were not recomputed
-on the r15 layout.
+=========================== ================= ================= ================== ==================
+figure                      workload,         workload,         every port         every port
+                            sign-off of r16   own estimate      clocked, release   clocked, release
+                                                                1.0, sign-off of   1.1, own estimate
+                                                                r08 and r09
+=========================== ================= ================= ================== ==================
+power                       48.37 mW          48.37 mW          138.2 mW           132.27 mW
+macros, with 1.2 mW each    34.21 mW          34.21 mW          118.1 mW           118.11 mW
+standard cells              14.16 mW          14.16 mW          20.1 mW            14.16 mW
+current at 0.70 V           69.1 mA           69.1 mA           197 mA             189.0 mA
+worst static drop, ``VDD``  0.90% (6.33 mV)   1.49% (10.46 mV)  2.30% (16.1 mV)    3.75% (26.26 mV)
+worst static drop, ``VSS``  0.97% (6.82 mV)   1.87% (13.12 mV)  2.36% (16.5 mV)    4.67% (32.68 mV)
+=========================== ================= ================= ================== ==================
 
-======= ============================= ================ ==========================================
-net     block's drop at the bound     left for the top place of the block's worst drop (x, y in um)
+Both columns of the estimate are on the r16 layout. The current is the same on both rails.
+
+======= =============================================== ==================================================
+net     place of the worst drop at the bound            place of the worst drop at the workload,
+        (own estimate, x, y in um)                      sign-off of r16 (x, y in um)
+======= =============================================== ==================================================
+``VDD`` vertical scoreboard, segment 5 (152.616, 16.08) queue bank 1, bits 127:64 (72.426, 16.08)
+``VSS`` queue bank 0, bits 127:64 (72.426, 94.416)      clock leaf buffer ``clkbuf_leaf_6__014781_``
+                                                        (221.616, 65.34)
+======= =============================================== ==================================================
+
+At the workload, the estimate and the sign-off agree on the standard cells and differ at the macros. At the
+sign-off's worst ``VSS`` place, the clock leaf buffer, the estimate gives 7.19 mV against 6.82 mV. At the sign-off's
+worst ``VDD`` place, the queue macro at (72.426, 16.08), it gives 10.46 mV against 6.33 mV, and on ``VSS`` its worst
+place is a queue macro at 13.12 mV, where the sign-off finds nothing above 6.82 mV. The cause of the difference at
+the macros is not known. At the bound the macros take 118.1 of the 132.3 mW, and both worst drops of the estimate lie
+at macros, so the estimate there is most likely pessimistic against the sign-off by a similar ratio. Release 1.0's
+sign-off gave 16.1 and 16.5 mV at the bound at the same two macros, on the same grid and at 138.2 mW, which is the
+estimate's 26.26 and 32.68 mV divided by 1.63 and 1.98. At the workload the ratios are 1.65 on ``VDD`` and at least
+1.92 on ``VSS``.
+
+The estimate exceeds the limit of 3% on both rails, and the sign-off has not measured the drop at the bound on the
+layout of release 1.1. The share of the limit left for the top therefore still rests on the sign-off's drops of
+release 1.0 at the bound:
+
+======= ============================= ================
+net     block's drop at the bound     left for the top
         (r08, 138.2 mW)
-======= ============================= ================ ==========================================
-``VDD`` 2.30% (16.1 mV)               0.70% (4.9 mV)   vertical scoreboard, segment 5 (152.616, 16.08)
-``VSS`` 2.36% (16.5 mV)               0.64% (4.5 mV)   queue bank 0, bits 127:64 (72.426, 94.416)
-======= ============================= ================ ==========================================
+======= ============================= ================
+``VDD`` 2.30% (16.1 mV)               0.70% (4.9 mV)
+``VSS`` 2.36% (16.5 mV)               0.64% (4.5 mV)
+======= ============================= ================
 
-The drops are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
-(2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. The top's grid must therefore deliver
+These are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
+(2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. On those figures the top's grid must deliver
 about 189 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
-across all 25 straps of each net. The drops of release 1.0 were computed at 197 mA, more than the estimate.
+across all 25 straps of each net. The project's own estimate on the r16 layout leaves no share for the top.
 
-The sign-off of r15 gives the drop with the workload's power: 0.90% (6.33 mV) on ``VDD`` at the queue macro
-``u_iq.bank[1].half[1].memory.macro_cell`` (72.426, 16.08) in the south row, and 0.97% (6.82 mV) on ``VSS`` at the
-clock leaf buffer ``clkbuf_leaf_6__014781_`` (221.616, 65.34) in the east zone. This is the workload's drop, with most
-macro ports idle, and it does not bound the block. The power, the drops and the share left for the top rest on the
+The estimate keeps the standard cells at the workload's power, the clock gates in front of the macro ports included,
+since the bound raises only the macros. The table does not split a macro's internal power between its clock and data
+pins, so the estimate replaces all of it (7.60 mW for the 20 macros at the workload) by the clock pins' power at the
+bound, and the data pins' share of it is left out. The power, the drops and the share left for the top rest on the
 SRAM's typical-only model and are estimates.
 
 Clock
