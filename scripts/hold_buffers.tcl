@@ -173,3 +173,49 @@ foreach name $causes {
     puts [format "  %-12s %6d" $name [dict get $counts $name]]
 }
 print_hops "scan-hop buffers" $hops
+
+# branch changes along the scan chains, against the fewest that the chains allow: one fewer than the branches that
+# each chain holds. Each flop's scan input is traced back through buffers and inverters, which repair may add, to the
+# flop or the scan_in port before it.
+proc scan_source {flop} {
+    set net [[$flop findITerm SI] getNet]
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_in* [$bterm getName]]} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "scan input of [$flop getName] has no driver" }
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master]} { return $driver }
+        if {![regexp {^(BUF|HB|INV)} $master]} { error "scan input of [$flop getName] is driven by $master" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set changes 0
+set flops 0
+set chain_branches {}
+set heads {}
+set predecessor {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set source [scan_source $inst]
+    if {[string match scan_in* $source]} {
+        dict set heads [$inst getName] $source
+    } else {
+        dict set predecessor [$inst getName] $source
+        if {[clock_gate $source] ne [clock_gate $inst]} { incr changes }
+    }
+    incr flops
+}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set current $inst
+    while {[dict exists $predecessor [$current getName]]} { set current [dict get $predecessor [$current getName]] }
+    dict set chain_branches [dict get $heads [$current getName]] [clock_gate $inst] 1
+}
+set fewest 0
+dict for {chain branches} $chain_branches { incr fewest [expr {[dict size $branches] - 1}] }
+puts "scan chains: [dict size $chain_branches] chains of $flops flops, $changes hops between clock-gate branches, $fewest at the fewest"
