@@ -80,8 +80,10 @@ set port_registers [lsort -unique $port_registers]
 # tree structure: clock gates, and the cells between the clock port and each sink
 set clock_port_net [[$block findBTerm clk] getNet]
 set gates 0
+set clones 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {_clone[0-9]+$} [$inst getName]]} { incr clones } else { incr gates }
 }
 set depths {}
 foreach pin [concat $registers $macro_pins] {
@@ -98,7 +100,7 @@ foreach pin [concat $registers $macro_pins] {
     }
     lappend depths $depth
 }
-puts "[llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, $gates clock gates"
+puts "[llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, $gates clock gates and $clones copies of them"
 puts "tree depth in cells from clk to a sink: [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths]"
 puts "[llength $port_registers] port registers"
 
