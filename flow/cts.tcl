@@ -10,11 +10,90 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# a gate whose registers spread wider than clone_span in either direction gets a copy for each square of that size
+# that holds its registers, beside them, with the same enable and test enable. Behind one gate such a group took a
+# trunk of up to 135 um, which routed up to 17 ps later than the tree builder's estimate; from copies beside each
+# group the distance is crossed by the ungated tree above the gates. The copies are made here, after the placed
+# netlist that the equivalence check of CI proves.
+set dbu [$block getDefUnits]
+set clones 0
+set cloned_gates 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set clock_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} { set sinks {}; break }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    }
+    if {[llength $sinks] < 2 * $clone_min_sinks} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set bins [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        dict lappend bins [list [expr {int(($x - $x0) / $clone_span)}] [expr {int(($y - $y0) / $clone_span)}]] $sink
+    }
+    if {[dict size $bins] < 2} continue
+
+    # squares with few registers join the nearest larger one
+    set small [lsort -command {apply {{a b} { expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} [lmap {key members} $bins { list $key $members }]]
+    foreach entry $small {
+        lassign $entry key members
+        if {[llength [dict get $bins $key]] >= $clone_min_sinks || [dict size $bins] < 2} continue
+        set members [dict get $bins $key]
+        dict unset bins $key
+        lassign $key i j
+        set nearest ""
+        foreach other [dict keys $bins] {
+            lassign $other k l
+            set distance [expr {abs($k - $i) + abs($l - $j)}]
+            if {$nearest eq "" || $distance < $best} { set nearest $other; set best $distance }
+        }
+        dict set bins $nearest [concat [dict get $bins $nearest] $members]
+    }
+    if {[dict size $bins] < 2} continue
+
+    # the gate keeps its largest group and is moved to it
+    set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]}}}} [dict values $bins]]
+    set index 0
+    foreach group $groups {
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+            foreach pin {CLK ENA SE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$clock_net getName]_clone$index"]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        $cell setLocation [expr {round($cx * $dbu - [$master getWidth] / 2)}] [expr {round($cy * $dbu - [$master getHeight] / 2)}]
+        $cell setPlacementStatus PLACED
+        incr index
+    }
+    incr cloned_gates
+}
+puts "$cloned_gates clock gates copied into $clones clones"
+
 # the clock gate of each SRAM port starts the tree as an ICGx3 on the row nearest to its pin, which lies up to 28 um
 # from the rows. The tree builder then sizes the gate, may move it and may buffer below it. Behind a gate left near
 # its enable logic and a buffer at the pin, the macros came 35 ps after the registers; from this start they come
 # within 10 ps of them.
-set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
@@ -44,6 +123,26 @@ detailed_placement
 
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# the tree builder spaces only the upper levels of each tree. A gated branch's trunk, up to 135 um long below its
+# gate, routed at normal spacing came up to 17 ps later than the tree builder's estimate, while spaced trunks kept
+# to it, so every long clock net that drives no register takes the spacing rule too. On all 354 such nets, short
+# ones included, global routing overflowed.
+set trunk_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$trunk_rule eq "NULL"} { error "the tree builder left no spacing rule" }
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
+    }
+    set box [$net getTermBBox]
+    if {$leaf || [$box dx] + [$box dy] < $trunk_rule_span * [$block getDefUnits]} continue
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+}
+puts "spacing rule added to $trunks clock trunk nets"
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -51,11 +150,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# scan order by clock arrival. A chain stitched before the tree crosses from one clock-gate branch to the next
-# wherever its strip holds several, and a hop into a branch that is clocked later needs hold buffers. Each chain is
-# cut into runs whose clock arrivals step by at most scan_hop_skew from flop to flop, and the runs are joined again
-# in the order of their mean arrival, latest first. A run that drifts can still leave a hop into a later flop, which
-# hold repair pads.
+# scan order by clock branch. A chain stitched before the tree crosses from one clock-gate branch to the next
+# wherever its strip holds several, and a hop between branches meets hold only where it steps into an earlier clock by
+# more than the derates on the paths below their common point, so nearly every such hop needs hold buffers. Each chain
+# therefore takes the flops of one branch together, in their stitched order, and the branches in the order of their
+# mean clock arrival, latest first. A chain then changes branch once for each branch that it holds.
 proc arrival {flop} {
     get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise
 }
@@ -76,11 +175,23 @@ proc scan_load {net} {
     }
     error "scan path from [$net getName] reaches no flop and no scan_out"
 }
-proc late_hops {order} {
-    upvar #0 scan_hop_skew skew
+proc branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return clk
+}
+proc branch_changes {order} {
     set count 0
     foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
-        if {[arrival $to] > [arrival $from] + $skew} { incr count }
+        if {[branch $to] ne [branch $from]} { incr count }
     }
     return $count
 }
@@ -99,8 +210,8 @@ proc remove_unread_buffers {net} {
     }
 }
 
-set hops_before 0
-set hops_after 0
+set changes_before 0
+set changes_after 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -111,22 +222,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set load [scan_load [[$load findITerm QN] getNet]]
     }
 
-    set runs {}
-    set run [list [lindex $order 0]]
-    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
-        if {abs([arrival $to] - [arrival $from]) > $scan_hop_skew} {
-            lappend runs $run
-            set run {}
-        }
-        lappend run $to
+    set branch_sum [dict create]
+    set branch_count [dict create]
+    foreach flop $order {
+        set name [branch $flop]
+        dict incr branch_count $name
+        dict set branch_sum $name [expr {[dict exists $branch_sum $name] ? [dict get $branch_sum $name] + [arrival $flop] : [arrival $flop]}]
     }
-    lappend runs $run
-    set keyed [lmap run $runs {
-        set sum 0.0
-        foreach flop $run { set sum [expr {$sum + [arrival $flop]}] }
-        list [expr {$sum / [llength $run]}] $run
+    set keyed [lmap flop $order {
+        set name [branch $flop]
+        list [expr {[dict get $branch_sum $name] / [dict get $branch_count $name]}] $flop
     }]
-    set joined [concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]]
+    set joined [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]
 
     # the crossing check takes a register that samples an input port for a synchronizer, so no chain ends on one.
     # The last flop that samples none, among the earliest clocked, moves to the end.
@@ -134,8 +241,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set index [lindex [lsearch -all -exact [lmap flop $joined { samples_port $flop }] 0] end]
         set joined [concat [lreplace $joined $index $index] [list [lindex $joined $index]]]
     }
-    incr hops_before [late_hops $order]
-    incr hops_after [late_hops $joined]
+    incr changes_before [branch_changes $order]
+    incr changes_after [branch_changes $joined]
 
     set old_nets {}
     foreach flop $joined {
@@ -156,7 +263,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$old_net ne "NULL"} { remove_unread_buffers $old_net }
     }
 }
-puts "scan hops into a flop clocked more than $scan_hop_skew ps later: $hops_before before reordering, $hops_after after"
+puts "scan hops between clock-gate branches: $changes_before before reordering, $changes_after after"
 estimate_parasitics -placement
 
 report_clock_skew

@@ -114,8 +114,6 @@ set station_density 0.5
 
 # scan
 set scan_chains 16
-# the largest step in clock arrival between the flops of one run when the chains are reordered after the tree
-set scan_hop_skew 10.0
 set scan_swap {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -131,6 +129,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 50
+# a clock gate whose registers spread wider than clone_span is copied for each square of that size, counted from its
+# westmost and southmost register, that holds some of them; a square of fewer than clone_min_sinks joins a neighbour
+set clone_span 40.0
+set clone_min_sinks 8
+# a clock net of this half perimeter or more that drives only the tree takes the tree builder's spacing rule
+set trunk_rule_span 60.0
 set macro_clock_pins {rclk wclk}
 set macro_clock_gate ICGx3_ASAP7_75t_L
 # half the gate's width, so that its middle lies under the pin
