@@ -19,13 +19,13 @@ report_stage eco_start
 # pads only the ends under the margin: estimated wires on placement overrate long nets, such as those from the scan
 # ports, by up to 11 ps, and those ends come out of routing under it.
 set setup_missed [expr {[worst_slack -max] < 0}]
-set hold_missed [expr {[worst_slack -min] < $eco_hold_margin}]
+set hold_missed [expr {[worst_slack -min] < $eco_register_hold_margin || [port_hold_slack] < $eco_hold_margin}]
 if {$setup_missed || $hold_missed} {
     global_route -start_incremental
     if {$setup_missed} { repair_timing -setup -setup_margin $eco_setup_margin }
     if {$hold_missed} {
         unset_dont_use [get_lib_cells $hold_delay_cells]
-        repair_hold {} $eco_hold_margin $scan_hold_margin -hold_missed_only
+        repair_hold {} $eco_hold_margin $eco_register_hold_margin $scan_hold_margin -hold_missed_only
         set_dont_use [get_lib_cells $hold_delay_cells]
     }
     detailed_placement

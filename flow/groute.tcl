@@ -64,7 +64,7 @@ set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed [expr {[worst_slack -min] < 0}]
 if {$setup_missed || $hold_missed} {
     if {$setup_missed} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold_missed} { repair_hold {} $hold_margin $scan_hold_margin -hold_missed_only }
+    if {$hold_missed} { repair_hold {} $hold_margin $register_hold_margin $scan_hold_margin -hold_missed_only }
     detailed_placement
     file delete $report_dir/congestion.rpt
     global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -congestion_iterations $groute_iterations

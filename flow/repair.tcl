@@ -40,7 +40,7 @@ puts "$port_buffers ports buffered"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_hold {func shift} $hold_margin $scan_hold_margin
+repair_hold {func shift} $hold_margin $register_hold_margin $scan_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement

@@ -140,13 +140,15 @@ set macro_clock_gate ICGx3_ASAP7_75t_L
 # half the gate's width, so that its middle lies under the pin
 set macro_clock_gate_offset 0.5
 
-# timing repair. The hold margins cover sign-off's own extraction and its choice of the port budgets' reference
-# register, which it makes for each corner alone: ports came out up to 6.5 ps worse there than in the flow.
+# timing repair. Ports, macro pins and the chain heads keep hold_margin: it covers sign-off's own extraction and its
+# choice of the port budgets' reference register, which it makes for each corner alone, and ports came out up to
+# 6.5 ps worse there than in the flow. The SRAM's timing is a typical view with derates. A path between flops, or
+# from a flop to a clock gate's enable, has no port budget behind it and keeps only what extraction and the typical
+# corner, which the flow does not time, can take from it, as do the scan hops.
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 12
-# scan hops have no port budget behind them, so they keep only what sign-off's own extraction and the typical
-# corner, which the flow does not time, can take from them
+set register_hold_margin 6
 set scan_hold_margin 4
 # the delay cells, barred with the thin cells, are freed for hold repair alone
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
@@ -177,6 +179,7 @@ set droute_slack_allowance 10
 # routed repairs
 set eco_setup_margin 0
 set eco_hold_margin 10
+set eco_register_hold_margin 4
 
 # fill: plain fillers, since decap cells placed after routing can break spacing to the wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
