@@ -155,9 +155,11 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP
 
 # global route: M6 carries the buses and M7 their drops and the straps, with no cell pins on either, so little is
 # held back there. The report station block, 246 registers in a column the height of the band, sends its outputs
-# west from one edge, and with a quarter of M2 and a fifth of M4 held back, gcell edges along that edge stayed a
-# track over on M2 and M4.
-set groute_adjustments {M2 0.2 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.1}
+# west from one edge, between two pairs of M5 straps whose vias to the rails take M2 to M4 tracks beside them. The
+# clock-gate copies added their trunks across the band there, and with 20% of M2 and 10 to 15% of M4 held back,
+# gcell edges beside the straps stayed a track over, with free tracks left. The detailed router finished with no
+# violations in every trial.
+set groute_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0.25 M6 0.0 M7 0.1}
 set groute_iterations 50
 
 # layer pairs of the buses, held from global route on, and the registers that start their stages
