@@ -25,6 +25,14 @@ is as large as three multiplexer cells. Each port of each SRAM macro has a gate 
 read or write enable, because the macro's power is spent on its clock edges; the read port holds its word while it
 is not enabled, so the gated clock changes nothing that the logic sees. Synthesis gives 340 gates in all.
 
+A group's registers stand beside their readers, so a group can spread over most of the band: an in-flight entry's
+sequence and order fields lie towards the report station in the west and its other fields beside the issue
+multiplexers in the east. Behind one gate, such a group needs a long trunk below the gate, which routes slower than
+the tree builder estimates. At the start of the clock-tree stage, every gate whose registers spread over more than
+40 um is therefore copied for each 40 um square that holds them, with the same enable and test enable, and each
+copy is placed beside its group (runs/r19-release-1-2-trials.rst). Clock nets of 60 um or more that drive only the
+tree take the tree builder's spacing rule.
+
 The gate's test enable is ``scan_en``, so that shift clocks every flop. The internal reset is ORed into the
 functional enable inside the wrapper, so that a synchronous reset reaches every gated register. The two gates of
 the west report registers are the exception: those registers have no reset and hold their words through one, so
@@ -49,13 +57,12 @@ mode        period    ``scan_en``  use
 Scan uses 16 chains of 877 or 878 flops, stitched after the first global placement, with ``scan_in[i]`` and
 ``scan_out[i]`` on the south edge. Each chain runs up one half of a vertical strip and down the other, and within a
 half it takes the flops branch by branch of the clock tree (one branch for each clock gate and one ungated), by height
-within a branch. Two flops on different branches see clock arrivals that differ by more than a scan hop without logic
-can take, so ordering by location alone made most hops hold violations. Once the tree is built, each chain is cut
-into runs of flops whose clock arrivals step by at most 10 ps from one flop to the next, and the runs are joined again
-in the order of their mean arrival, latest first. A run that drifts can still leave a hop into a flop clocked later,
-and hold repair pads those. A chain that would end on a register sampling an input port ends instead on the last
-flop that samples none. The chains therefore keep their strips but no longer run strictly up one half and down the
-other. The scan ports stand in the RTL, where ``scan_out`` is tied low. Every flop is
+within a branch. A hop between two branches meets hold only where it steps into an earlier clock by more than the
+derates on the paths below their common point, so nearly every such hop needs a hold buffer. Once the tree is built,
+each chain therefore takes the flops of one branch together, in their stitched order, and the branches in the order
+of their mean clock arrival, latest first, so that it changes branch once for each branch that it holds. A chain
+that would end on a register sampling an input port ends instead on the last flop that samples none. The chains
+keep their strips but cross them once for each branch. The scan ports stand in the RTL, where ``scan_out`` is tied low. Every flop is
 swapped for its scan twin after the floorplan. The ASAP7 scan flop ``SDFHx1`` has an inverted output only, so the
 chains invert, and synthesis is barred from ``DFFHQx4``, which has no scan twin. ``scan_en`` is distributed by a
 buffer tree.
@@ -365,13 +372,22 @@ port-register skew           within 30 ps of the mean clock arrival at every cor
 Port budgets are counted from the mean clock arrival at the registers, so the clock tree's insertion delay does not
 eat into them.
 
-Hold is repaired to a margin of 12 ps at SS and FF after the tree. The sign-off takes the port budgets' reference
-register at each corner on its own, and input ports came out up to 6.5 ps worse there than in the flow, so the
-margin covers that and the sign-off's own extraction. A scan hop from ``QN`` to ``SI`` without logic meets hold by
-only 10 to 20 ps at FF, so at 12 ps most hops got a hold buffer. The scan hops are therefore repaired to 4 ps, after
-every other end, the first flop of each chain included, has its full margin. 4 ps covers the extraction and the
-typical corner, which the flow does not time. The later repairs pad only the ends that miss, so an end can
-finish between the two margins.
+Hold is repaired at SS and FF after the tree, each class of end to a margin of its own:
+
+=============================================== ========== ==============
+ends                                            after tree routed repair
+=============================================== ========== ==============
+ports, SRAM pins, first flop of each scan chain 12 ps      10 ps
+paths between flops and into gate enables       6 ps       4 ps
+scan hops from ``QN`` to ``SI``                 4 ps       4 ps
+=============================================== ========== ==============
+
+The sign-off takes the port budgets' reference register at each corner on its own, and input ports came out up to
+6.5 ps worse there than in the flow, so the ports keep a margin that covers that and the sign-off's own extraction.
+The SRAM pins keep it too, because the macro's timing is a typical view with derates. A path between flops has no
+port budget behind it and needs only what the extraction and the typical corner, which the flow does not time, can
+take from it. A scan hop without logic meets hold by only 10 to 20 ps at FF, so at 12 ps most hops got a hold buffer.
+The routed repair pads only the ends that miss its margins, so an end can finish between the two.
 
 Threshold voltage
 -----------------
