@@ -7,21 +7,22 @@ has one clock and one supply pair, and is delivered as GDS, a scan-inserted netl
 model for each corner, SPEF for each corner and SDC for each mode. What the block does at its ports is specified in
 doc/interface.rst, and how it is built in doc/plan.rst.
 
-The figures below come from run r15 (runs/r12-release-1-1.rst), the final layout of release 1.1, unless a table
-says otherwise. Its final DEF and GDS were built from commit ``3c6f4ff``, and the hand-off views were written from that
-layout by ``make handoff``. Release 1.1 changes how the block is built (a clock gate for each register group written
-as a whole, gated SRAM port clocks, registers that hold a complement, a scoreboard read stage that loads only with a
-read of its banks, the west report output registers beside their pins, the report station nearer the ``cpl_`` pins,
-and scan chains reordered by clock arrival), not its function, ports, outline or pins. The completion report outputs
-``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the west edge came with revision 2 of release 1.0.
+The figures below come from run r20 (runs/r20-release-1-2.rst), the final layout of release 1.2, where a section or
+table names it, and otherwise from run r15 (runs/r12-release-1-1.rst), the final layout of release 1.1. Release 1.2
+changes how the clock tree is built and how hold is repaired (copies of the wide clock gates, a spacing rule on long
+clock trunks, scan chains ordered by clock-gate branch, hold margins by class of end), not the function, the netlist,
+the ports, the outline or the pins, and its abstract LEF is the same file, byte for byte, as that of r15. The
+sections on power, the clock and scan, and the open points give the figures of r20. The hand-off views and the
+timing model are rebuilt from each layout by ``make handoff``, and their sections give the figures of the views of
+r15 where they name it. The completion report outputs ``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the
+west edge came with revision 2 of release 1.0.
 
-The sign-off of r15 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
-electrical checks, which all passed, and the project's own checks ran on the same layout, where only the clock check
-failed (`Clock`_). The testbench ran on the RTL of r15 in the sign-off's lock, design, bench, coverage
-and mutant checks on commit ``62f07bf``, whose RTL r15 builds, and all of them passed. Run r16 rebuilt the same final
-DEF from a clean checkout of commit ``2b8853a`` and ran the whole sign-off on it, the testbench on the netlists,
-equivalence, DRC and LVS included: ``SIGNOFF PASS`` with 29 checks passed (runs/r16-release-1-1.rst). Figures carried over from release
-1.0 name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst).
+The sign-off of r20 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
+electrical checks, which all passed, and the project's own checks ran on the same layout and all passed. Run r21
+rebuilt the same final DEF from a clean checkout of commit ``515f502`` and ran the whole sign-off on it, the testbench
+on the netlists, equivalence, DRC and LVS included (runs/r20-release-1-2.rst). Figures carried over from release 1.0
+name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst), and those of release 1.1 run r15 or r16
+(runs/r16-release-1-1.rst).
 
 Outline
 -------
@@ -159,54 +160,53 @@ the scoreboard banks, while a stream of slice operations in one orientation cloc
 supply is therefore judged against the block with every macro port clocked in every cycle (doc/plan.rst, Power grid),
 which release 1.0 was.
 
-The sign-off measures the drop at the workload's power only. The drop of release 1.1 at the bound is the project's
-own estimate, made by ``make ir-bound`` with the router's power-grid analysis on the r16 layout (the final layout of
-release 1.1). The estimate takes the power of every standard cell from the instance power table of the sign-off of r16
+The sign-off measures the drop at the workload's power only. The drop at the bound is the project's own estimate,
+made by ``make ir-bound`` with the router's power-grid analysis on the final layout of release 1.2 (r20). The
+estimate takes the power of every standard cell from the instance power table of the sign-off of r20
 (``power/instances.tsv``, at the workload's activity). Each of the 20 macros gets 4.575 mW on its two clock pins
 (1.345 pJ on both edges of every 1.176 ns cycle, from the Liberty and the functional SDC), its leakage and switching
-power from the same table (2.61 mW for all 20) and the 1.2 mW of the limits. The analysis runs at the typical
+power from the same table (2.62 mW for all 20) and the 1.2 mW of the limits. The analysis runs at the typical
 corner with the flow's layer and via resistances, and holds every M9 strap at 0.70 V over its whole length, as the
 sign-off does. ``make ir-bound MACRO_POWER=workload`` gives the macros the table's power instead, which puts the
 estimate beside the sign-off's own figures for the same layout and power.
 
 =========================== ================= ================= ================== ==================
 figure                      workload,         workload,         every port         every port
-                            sign-off of r16   own estimate      clocked, release   clocked, release
-                                                                1.0, sign-off of   1.1, own estimate
+                            sign-off of r20   own estimate      clocked, release   clocked, release
+                                                                1.0, sign-off of   1.2, own estimate
                                                                 r08 and r09
 =========================== ================= ================= ================== ==================
-power                       48.37 mW          48.37 mW          138.2 mW           132.27 mW
-macros, with 1.2 mW each    34.21 mW          34.21 mW          118.1 mW           118.11 mW
-standard cells              14.16 mW          14.16 mW          20.1 mW            14.16 mW
-current at 0.70 V           69.1 mA           69.1 mA           197 mA             189.0 mA
+power                       49.74 mW          49.74 mW          138.2 mW           133.64 mW
+macros, with 1.2 mW each    34.22 mW          34.22 mW          118.1 mW           118.12 mW
+standard cells              15.52 mW          15.52 mW          20.1 mW            15.52 mW
+current at 0.70 V           71.1 mA           71.1 mA           197 mA             190.9 mA
 worst static drop, ``VDD``  0.90% (6.33 mV)   1.49% (10.46 mV)  2.30% (16.1 mV)    3.75% (26.26 mV)
-worst static drop, ``VSS``  0.97% (6.82 mV)   1.87% (13.12 mV)  2.36% (16.5 mV)    4.67% (32.68 mV)
+worst static drop, ``VSS``  0.95% (6.62 mV)   1.87% (13.12 mV)  2.36% (16.5 mV)    4.67% (32.68 mV)
 =========================== ================= ================= ================== ==================
 
-Both columns of the estimate are on the r16 layout. The current is the same on both rails.
+Both columns of the estimate are on the r20 layout. The current is the same on both rails.
 
 ======= =============================================== ==================================================
 net     place of the worst drop at the bound            place of the worst drop at the workload,
-        (own estimate, x, y in um)                      sign-off of r16 (x, y in um)
+        (own estimate, x, y in um)                      sign-off of r20 (x, y in um)
 ======= =============================================== ==================================================
 ``VDD`` vertical scoreboard, segment 5 (152.616, 16.08) queue bank 1, bits 127:64 (72.426, 16.08)
-``VSS`` queue bank 0, bits 127:64 (72.426, 94.416)      clock leaf buffer ``clkbuf_leaf_6__014781_``
-                                                        (221.616, 65.34)
+``VSS`` queue bank 0, bits 127:64 (72.426, 94.416)      queue bank 0, bits 127:64 (72.426, 94.416)
 ======= =============================================== ==================================================
 
-At the workload, the estimate and the sign-off agree on the standard cells and differ at the macros. At the
-sign-off's worst ``VSS`` place, the clock leaf buffer, the estimate gives 7.19 mV against 6.82 mV. At the sign-off's
-worst ``VDD`` place, the queue macro at (72.426, 16.08), it gives 10.46 mV against 6.33 mV, and on ``VSS`` its worst
-place is a queue macro at 13.12 mV, where the sign-off finds nothing above 6.82 mV. The cause of the difference at
-the macros is not known. At the bound the macros take 118.1 of the 132.3 mW, and both worst drops of the estimate lie
-at macros, so the estimate there is most likely pessimistic against the sign-off by a similar ratio. Release 1.0's
-sign-off gave 16.1 and 16.5 mV at the bound at the same two macros, on the same grid and at 138.2 mW, which is the
-estimate's 26.26 and 32.68 mV divided by 1.63 and 1.98. At the workload the ratios are 1.65 on ``VDD`` and at least
-1.92 on ``VSS``.
+At the workload, the estimate reads the drops at the macros 1.65 times (``VDD``) and 1.98 times (``VSS``) the
+sign-off's, at the same two queue macros, while on the standard cells the two agree within about 5% (on the release
+1.1 layout, at a clock leaf buffer, the estimate gave 7.19 mV against the sign-off's 6.82 mV). The cause of the
+difference at the macros is not known. At the bound the macros take 118.1 of the 133.6 mW, and both worst drops of
+the estimate lie at macros, so the estimate there is most likely pessimistic against the sign-off by a similar ratio.
+Release 1.0's sign-off gave 16.1 and 16.5 mV at the bound at the same two macros, on the same grid and at 138.2 mW,
+which is the estimate's 26.26 and 32.68 mV divided by 1.63 and 1.98. The estimate at the bound is the same on the
+release 1.1 and 1.2 layouts to within 0.01 mV, since the grid and the macros did not change and the macros set the
+worst drops.
 
-The estimate exceeds the limit of 3% on both rails, and the sign-off has not measured the drop at the bound on the
-layout of release 1.1. The share of the limit left for the top therefore still rests on the sign-off's drops of
-release 1.0 at the bound:
+The estimate exceeds the limit of 3% on both rails, and the sign-off has not measured the drop at the bound on a
+layout of release 1.1 or 1.2. The share of the limit left for the top therefore still rests on the sign-off's drops
+of release 1.0 at the bound:
 
 ======= ============================= ================
 net     block's drop at the bound     left for the top
@@ -218,8 +218,8 @@ net     block's drop at the bound     left for the top
 
 These are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
 (2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. On those figures the top's grid must deliver
-about 189 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
-across all 25 straps of each net. The project's own estimate on the r16 layout leaves no share for the top.
+about 191 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
+across all 25 straps of each net. The project's own estimate on the r20 layout leaves no share for the top.
 
 The estimate keeps the standard cells at the workload's power, the clock gates in front of the macro ports included,
 since the bound raises only the macros. The table does not split a macro's internal power between its clock and data
@@ -232,33 +232,32 @@ Clock
 
 ``clk`` enters on M5 at the middle of the south edge and drives one tree, which balances the SRAM clock pins with the
 registers. The tree drives 340 clock gates, one for each register group that is written as a whole and one for each SRAM
-port, enabled by the port's enable. Port budgets are counted from the mean clock arrival at the registers, not from the
-``clk`` pin. The insertion delay below is that mean arrival, measured from the pin.
+port, enabled by the port's enable, and 259 copies of 106 of the gates, each beside a part of its group
+(doc/plan.rst, Clocking and reset). Port budgets are counted from the mean clock arrival at the registers, not from
+the ``clk`` pin. The insertion delay below is that mean arrival, measured from the pin.
 
 ====== ============================= ============================ ============================ ==============
 corner mean arrival at the registers Liberty clock tree path,     port registers from the mean ``clk`` pin
        (ps)                          rising, min to max (ps)      (ps)                         capacitance
                                                                                                (fF)
 ====== ============================= ============================ ============================ ==============
-SS     237.4                         187.1 to 248.8               20.1                         10.23
-TT     175.2                         139.7 to 187.9               17.9                         10.41
-FF     140.7                         112.4 to 154.4               16.2                         10.69
+SS     223.0                         179.0 to 226.4               15.3                         8.98
+TT     164.0                         134.8 to 167.1               9.9                          9.16
+FF     131.9                         108.1 to 136.3               10.3                         9.44
 ====== ============================= ============================ ============================ ==============
 
-The arrivals and the port-register spread come from the sign-off report of r15 (figures
+The arrivals and the port-register spread come from the sign-off report of r20 (figures
 ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``, items ``port_skew/func/*``, each against a limit of
-58.8 ps). The clock tree paths and the pin capacitance come from the Liberty views of r15, at an ideal transition on
-``clk``. The sign-off's clock check passes on r15. It also records a clock skew of 44.4 ps, which it does not judge,
-and a clock-pin slew of 39.5 ps at TT.
+58.8 ps). The clock tree paths and the pin capacitance come from the Liberty views of r20, at an ideal transition on
+``clk``. The sign-off's clock check passes on r20. It also records a clock skew of 28.8 ps, which it does not judge,
+and a clock-pin slew of 38.4 ps at TT.
 
-The project's own clock check fails on r15. With its own extraction, the skew over all register clock pins is
-44.8 ps at SS against the 40 ps that the tree builder is given (32.6 ps on r13), while 37.5 ps at TT and 33.9 ps at
-FF pass. The latest sinks are the registers of in-flight entry 45, which spread over 115 um behind one clock gate.
-The miss stands in signoff/pending until it is closed. The skew is timed inside the block by the sign-off's slack
-check, which passes. The check's other items pass at every corner: at SS the port registers lie within 19.6 ps and the
-SRAM clock pins within 14.6 ps of the mean, against 30 ps for each, and the clock-pin slew at TT is 41.3 ps. Seven clock
-gates stand on port paths, with 133.6 to 205.2 ps of latency at SS. ``make gate-enables`` times the enables of all
-340 gates, with +153.1 ps of setup at SS and +38.0 ps of hold at FF on r15.
+The project's own clock check passes on r20. With its own extraction, the skew over all register clock pins is
+31.8 ps at SS, 20.6 ps at TT and 19.5 ps at FF, against the 40 ps that the tree builder is given (44.8, 37.5 and
+33.9 ps in release 1.1). At SS the port registers lie within 16.6 ps and the SRAM clock pins within 10.6 ps of the
+mean, against 30 ps for each, and the clock-pin slew at TT is 41.4 ps. Thirteen clock gates and copies stand on port
+paths, with 116.5 to 199.2 ps of latency at SS. ``make gate-enables`` times the enables of all 599 gates and copies,
+with +101.4 ps of setup at SS and +32.3 ps of hold at FF on r20.
 
 Because the budgets count from the mean arrival, the cluster and the array get their full share of the cycle only
 when the top clocks their registers at the time when the block's own registers are clocked. The top's tree must
@@ -348,10 +347,10 @@ Scan
 The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold all 14,037 flops. The chains
 are stitched in the layout after global placement, each in a vertical strip of the block, and reordered once the clock
 tree is built. The RTL therefore ties ``scan_out`` low, and the scan-inserted netlist of the hand-off is the reference
-for test. The reorder cuts each chain into runs of flops whose clock arrivals step by at most 10 ps and joins the runs
-again in the order of their mean arrival, latest first, so the order of the flops differs from that of release 1.0.
-A chain never ends on a register that samples an input port. The ASAP7 scan flop has an inverted output only, so a
-chain with an odd number of flops inverts.
+for test. The reorder takes the flops of one clock-gate branch together, branches in the order of their mean clock
+arrival, latest first, so the order of the flops differs from that of release 1.1. A chain never ends on a register
+that samples an input port. The ASAP7 scan flop has an inverted output only, so a chain with an odd number of flops
+inverts.
 
 ========================================= ======= ======================
 chains                                    flops   ``scan_out`` gives
@@ -360,16 +359,16 @@ chains                                    flops   ``scan_out`` gives
 3, 6, 9, 12, 15                           878     the bit as shifted in
 ========================================= ======= ======================
 
-The lengths and polarities come from the project's scan shift simulation of the r15 layout's scan-inserted netlist,
+The lengths and polarities come from the project's scan shift simulation of the r20 layout's scan-inserted netlist,
 the file that ``make handoff`` copies as the hand-off netlist (``make scan-sim``: ``16 passed, 0 failed``, 1,852
-edges at 10 ns with ``scan_en`` high, in the own checks of r15). They are unchanged from r13 and release 1.0.
+edges at 10 ns with ``scan_en`` high, in the own checks of r20). They are unchanged from release 1.0.
 
 In functional operation ``scan_en`` is held low, and the functional constraints hold it at 0. The chains shift in mode
-``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 552 buffers to
-the 14,377 SE pins (14,037 scan flops and the test enables of 340 clock gates) is timed as an input with the 2 ns
-budget. On r15 the project's scan enable report gives a hold slack of +23.9 ps at SS and +12.4 ps at FF at those pins
-and a worst transition of 169.6 ps against the limit of 320 ps, and the sign-off's worst setup path in shift mode is
-that of ``scan_en``, with 7.185 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
+``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 425 buffers to
+the 14,636 SE pins (14,037 scan flops and the test enables of 599 clock gates and copies) is timed as an input with
+the 2 ns budget. On r20 the project's scan enable report gives a hold slack of +45.1 ps at SS and +25.2 ps at FF at
+those pins and a worst transition of 155.3 ps against the limit of 320 ps, and the sign-off's worst setup path in
+shift mode is that of ``scan_en``, with 7.152 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
 mean clock arrival at the registers and must not change it before that arrival. A capture at 1,176 ps right after a
 change of ``scan_en`` is not constrained in either mode.
 

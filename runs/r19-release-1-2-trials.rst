@@ -37,9 +37,10 @@ The trials show where each finding of r18 is answered, and what each fix costs.
 2. Trunks without the spacing rule (finding 2). The rule on every clock net that drives only the tree (A) cut the
    skew to 38.9 ps at SS but overflowed global routing in 19 gcells. On the trunks of 60 um and more alone, 16 to 26
    nets once the gates are copied, it cost little room (D: 29.4 ps at SS).
-3. Small branches early (finding 3). No fix was tried for it. The copies make more branches small, and the
-   earliest registers of L are still small groups (16 to 52 registers), about 8 ps earlier than the tree builder's
-   estimate.
+3. Small branches early (finding 3). No fix was tried for it. The copies make more branches small: the earliest
+   registers of L sit behind the smallest copies (8 or 9 registers of an in-flight entry), 10 to 11 ps earlier than
+   the tree builder's estimate, while the latest, branches of 20 to 30 registers, come 1.5 to 4 ps earlier than
+   estimated (``make clock-spread`` on r20's final and clock-tree databases).
 
 The trial that copied the gates in detailed placement could not be proved in CI: the equivalence check of the
 placed netlist ended with no answer after its full budget of 1,200 s, with every copy left without a partner
@@ -51,8 +52,9 @@ Three other candidates were judged without a run. Holding each in-flight entry t
 the plan puts the table, would take the sequence and order fields, 40 of the 63 registers of an entry, away from the
 report station and the completion logic that read them, and lengthen the report bus's first stage, the stage with
 the least slack of the buses. Routing the clock nets before the signal nets has no setting in the router. The long
-leaf wire of r18 (a leaf buffer 65 um from its driver) is gone once the gates are copied: the longest clock net
-below a gate in L spans under 60 um.
+leaf wire of r18 (a leaf buffer 65 um from its driver) is shorter once the gates are copied. In L the widest gated
+branches are the scoreboard's two read stages, 16 registers over 96 um, which a 40 um square splits into groups
+under the 8 registers that a copy needs, and the cracker's lane 0, 97 registers over 73 um.
 
 The hold buffers fell for three reasons. The scan chains, ordered by branch (E), change branch 1,316 times in place
 of 2,190 (1,392 in place of 2,297 in L, with its smaller squares), and the scan hops took 283 buffers in place of
