@@ -5,7 +5,8 @@ The plan was reviewed before design work began, and each fault shown with a fail
 A second reading of the plan later found four more cases, which are listed after the first round. Revision 2 (the
 completion report to the cluster) was reviewed after RTL freeze, and its specification was then read against concrete
 cases before its RTL was written. Release 1.1, which changes the clocking and the scan chains but not the function,
-was reviewed once its first layout was signed off. The last column
+was reviewed once its first layout was signed off, and release 1.2, which changes the clock tree and hold repair,
+once its final layout was built. The last column
 names the testbench run (``+test=...`` of ``design.json``) or flow run that covers each case. The runs are described in
 doc/verification.rst.
 
@@ -232,3 +233,44 @@ checks.
      - the clock report collected the port-path clock gates with the port registers and skipped them without a line
      - it prints their latency range, notes that ``make gate-enables`` judges them, and stops on any other port register without an arrival
      - ``make clock-report`` (r13)
+
+Release 1.2
+-----------
+
+The plan as changed for release 1.2 (copies of the wide clock gates, the spacing rule on long clock trunks, scan
+chains ordered by clock-gate branch, hold margins by class of end) was read with the flow scripts and the layout of
+r20 against concrete cases: a copy whose enable arrives late, a register group split between copies, a scan hop
+between branches at FF, a hold end between flops repaired to 6 ps, the equivalence of the netlists with the copies,
+and the supply with every macro port clocked. None of these found a fault at the ports. Four findings were shown in
+the figures and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12-1
+     - medium
+     - with every macro port clocked in every cycle, the project's own estimate of the static drop is 3.75% on ``VDD`` and 4.67% on ``VSS``, over the 3% limit; the same estimate reads the workload's drops at the macros 1.65 and 1.98 times the sign-off's
+     - none in this release: the sign-off does not measure the bound, and the share left for the top rests on release 1.0's sign-off at the bound; the estimate and its calibration stand in the integration notes
+     - ``make ir-bound``, doc/integration.rst (Power)
+   * - R12-2
+     - low
+     - the equivalence check of CI proves the placed netlist, which holds no gate copy, and the checker could not pair copies made in placement with the RTL's gates
+     - the copies are made at the start of the clock-tree stage, and the sign-off's equivalence check, which proves clock gates as enables, compares the final netlist with them
+     - sign-off ``equiv`` (r21), tools/README.rst
+   * - R12-3
+     - low
+     - a path between flops repaired to 6 ps of hold in the flow can read less in the sign-off's own extraction
+     - the ports, SRAM pins and chain heads keep 12 ps; the sign-off's worst hold between flops at FF is +5.7 ps, and every hold end is at or above zero at SS, TT and FF in both modes
+     - sign-off ``slack`` (r20, r21)
+   * - R12-4
+     - low
+     - a chain that takes its flops branch by branch crosses its strip once for each branch: 32 mm more wire, and global routing overflowed beside the M5 straps at the report station
+     - less of M2 and M4 is held back in global routing; global routing ends with no overflow and detailed routing with no violations
+     - runs/r19-release-1-2-trials.rst, r20
+
