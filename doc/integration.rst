@@ -409,20 +409,26 @@ must be a signal pin with the right direction and a shape, no other signal pin m
 pins must be on M9 alone. In each Liberty file every port must be a pin or bus with the right direction and width, a
 bus must list its bits in the RTL's order, and no other pin may stand. ``make handoff-selftest`` shows the check
 failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. It was not run on the views of
-r13 or r15.
+r15 or r20.
 
-On the views of r15 the check gave ``4 passed, 0 failed``, as on r13: 1,346 signal pins for 1,346 port bits and
-2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
+On the views of r20 the check gave ``4 passed, 0 failed``, as on r15: 1,346 signal pins for 1,346 port bits and
+2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files. The build
+of r20 ran only ``make handoff-check``, which writes the LEF, Liberty and SPEF files again but not the GDS, the
+netlist or the SDC files, so its build folder kept those of release 1.1. Run r21 wrote every view from a final
+database that is the same file, byte for byte, as that of r20. Its LEF, Liberty and SPEF files are those of r20, byte
+for byte, its GDS differs from the final GDS of r20 only in the dates of the library and cell records, and its netlist
+is the file that the scan shift simulation of r20 ran on. The figures of the GDS, netlist and SDC files below are
+those of r21.
 
 ========================================== ====================================== ==================================
 view                                       how it is made                         what checks it
 ========================================== ====================================== ==================================
-``pungwe_seq.gds``                         copy of the final GDS, merged from     none on r15 (same bytes as the
-                                           the final DEF and the cells' GDS       final GDS). DRC and LVS by tracing
-                                                                                  passed on the GDS of r16
+``pungwe_seq.gds``                         copy of the final GDS, merged from     DRC and LVS by tracing
+                                           the final DEF and the cells' GDS       R21_VERDICT on the GDS of r21
+                                                                                  (same bytes as its final GDS)
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
-                                           without fillers and taps, scan chains  file, r15). Sign-off equivalence
-                                           included                               passed on the layout of r16
+                                           without fillers and taps, scan chains  file, r20). Sign-off equivalence
+                                           included                               R21_VERDICT on the layout of r21
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -441,41 +447,45 @@ typical Liberty file, with the 10% derate of the constraints. They are estimates
 ``minimum_period`` included.
 
 The SDC files are self-contained and source no other file. flow/handoff_sdc.tcl reads each mode's constraints on the
-final database of r15 with the tree built, where each port budget is set against the mean clock arrival at the
-registers, and writes them out with ``write_sdc``. Every port delay then names one register clock pin as its
-reference pin, the one whose arrival was nearest the mean in that session
-(``issue.entry[15].held_order[4]$_DFF_P_/CLK`` in both files), and the clock is propagated. The files state the
-period, uncertainties, derates, drivers and loads of `Clock`_ bit by bit, and the functional file holds ``scan_en`` at
-0. The driving cell stands on ``clk`` too, and a top that drives the pin from its own tree must leave it out. The
-session read the SS libraries and no extracted parasitics. On the sign-off's timing of r15 that pin is clocked
-12.7 ps after the mean arrival at SS, 5.7 ps after it at TT and 1.0 ps after it at FF, so the hand-off SDC places
-every port budget that much later than the budgets that the sign-off judged. On r13 the pin of that session lay
-within 3.3 ps of the mean at every corner.
+final database with the tree built, where each port budget is set against the mean clock arrival at the registers,
+and writes them out with ``write_sdc``. Every port delay then names one register clock pin as its reference pin, the
+one whose arrival was nearest the mean in that session (``egress.buffer_entry[3].uop0[102]$_DFF_P_/CLK`` in both
+files of r21), and the clock is propagated. The files state the period, uncertainties, derates, drivers and loads of
+`Clock`_ bit by bit, and the functional file holds ``scan_en`` at 0. Apart from the reference pin they are the files
+of release 1.1, line for line. The driving cell stands on ``clk`` too, and a top that drives the pin from its own tree
+must leave it out. The session read the SS libraries and no extracted parasitics. On the sign-off's timing of r20
+that pin is clocked 3.5 ps after the mean arrival at SS, 2.9 ps after it at TT and 2.6 ps after it at FF (its
+arrival at the pin against the figures ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``), so the hand-off
+SDC places every port budget that much later than the budgets that the sign-off judged. On r15 the reference pin of
+that session (``issue.entry[15].held_order[4]$_DFF_P_/CLK``) lay 12.7 ps after the mean at SS, 5.7 ps at TT and
+1.0 ps at FF.
 
 The three SPEF files are one extraction. The kit gives one set of RC rules (``rcx_patterns.rules``), which serves the
-slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r15
-extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files of r15 are not
-(their SHA-256 sums differ, and the TT and FF files have 2 and 8 lines more than the SS file, of about 3.76 million).
-Of their 63,884 nets, 44 differ between SS and FF (2,678 lines) and 29 between SS and TT (994 lines), in the numbering
-of the nodes of a coupled net and in how a few nets are split into segments. Every net has the same total capacitance
-in all three files, and the net capacitances add to 126.970 pF in each. The differences are those between runs of one
-extraction, not corners, so a top must take the same parasitics at the slow and the fast corner, with no RC spread
-between them.
+slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r20
+extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files of r20 are not
+(their SHA-256 sums differ, and the TT and FF files have 4 and 6 lines more than the SS file, of about 3.89 million).
+Of their 62,870 nets, 66 differ between SS and FF (2,390 lines) and 54 between SS and TT (1,768 lines), in the
+numbering of the nodes of a coupled net and in how a few nets are split into segments. Every net has the same total
+capacitance in all three files, and the net capacitances add to 137.250 pF in each (126.970 pF on r15). The
+differences are those between runs of one extraction, not corners, so a top must take the same parasitics at the slow
+and the fast corner, with no RC spread between them.
 
 What was not checked:
 
-* The kit has no LVS deck, so the sign-off traced metal and vias to the cells' pins and extracted no device, with the
+* The kit has no LVS deck, so the sign-off traces metal and vias to the cells' pins and extracts no device, with the
   SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 43,316 markers in 14 rules that
   stock blocks break too were not judged (r16).
-* The sign-off of r16 proved the layout's netlist equal to the synthesized netlist and to the RTL with ``scan_en`` at
-  0. The hand-off netlist, written from the same database, was not compared by the sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow,
-  before the clock tree, equal to the RTL with ``scan_en`` at 0. ``scan_out`` is covered only by the scan shift
-  simulation.
+* In the sign-off of r21 the equivalence of the layout's netlist with the synthesized netlist and with the RTL, with
+  ``scan_en`` at 0, R21_VERDICT. The hand-off netlist, written from the same database, is not compared by the
+  sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow, before the clock
+  tree, equal to the RTL with ``scan_en`` at 0. The placed DEF of r20 is that of r16, byte for byte, and the clock
+  gate copies are made after it, so only the sign-off's check covers them. ``scan_out`` is covered only by the scan
+  shift simulation.
 * Nothing compares the LEF's pin positions, layers and size with the floorplan, or its obstructions with the layout.
   The LEF has no antenna data, and the kit has no antenna rules.
 * The timing models were not compared with the sign-off's timing. Whether their constraint arcs include the 35 ps and
   8 ps uncertainties of the SDC was not checked.
-* No check reads the SPEF files or the hand-off SDC files. The sign-off read constraints/ directly.
+* No check reads the SPEF files or the hand-off SDC files. The sign-off reads constraints/ directly.
 
 Timing model
 ------------
@@ -492,48 +502,49 @@ Every arc is referred to the ``clk`` pin and so contains the insertion delay. An
 ``clk``. An output has two clock-to-output arcs. The one with ``sdf_cond`` set to ``1'b1`` holds the earliest times,
 and the other the latest. ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``, a ``min_pulse_width``
 and a ``minimum_period``, which is the period less the worst setup slack inside the block in that session. The table
-gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r15).
+gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r20).
 
 ===================================== ================== ========= ========= =========
 ports                                 arc                SS (ps)   TT (ps)   FF (ps)
 ===================================== ================== ========= ========= =========
-``in_valid``, ``in_data0/1``          setup, largest     196.3     127.8     87.5
-``in_valid``, ``in_data0/1``          hold, largest      152.4     122.3     105.1
-``ord_`` inputs                       setup, largest     44.4      24.2      9.2
-``ord_`` inputs                       hold, largest      160.5     126.7     106.4
-``uop_ready``                         setup              126.2     77.0      51.7
-``uop_ready``                         hold               139.0     110.7     97.4
-``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     42.8      15.4      3.3
-``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      151.1     115.5     99.8
-``cpl_data0/1[95:7]``                 setup, largest     −35.5     −37.8     −37.7
-``cpl_data0/1[95:7]``                 hold, largest      169.2     129.2     106.9
-``rst_n``                             setup              −51.5     −53.2     −50.4
-``rst_n``                             hold               130.2     104.3     92.3
-``scan_in``                           hold, largest      185.7     133.3     107.6
-``in_ready``, ``ord_`` outputs        latest             621.7     450.5     352.4
-``in_ready``, ``ord_`` outputs        earliest           320.3     237.9     191.1
-``in_cpl_valid``, ``in_cpl_data0/1``  latest             374.1     274.4     218.1
-``in_cpl_valid``, ``in_cpl_data0/1``  earliest           306.5     226.8     181.8
-``uop_valid``, ``uop_data0/1``        latest             605.5     450.0     361.1
-``uop_valid``, ``uop_data0/1``        earliest           327.1     238.5     188.0
-``scan_out``                          latest             490.6     349.9     273.0
-``clk``                               ``minimum_period`` 1,112.0   820.6     695.4
+``in_valid``, ``in_data0/1``          setup, largest     246.8     163.0     118.5
+``in_valid``, ``in_data0/1``          hold, largest      130.5     100.5     88.8
+``ord_`` inputs                       setup, largest     90.6      49.0      31.0
+``ord_`` inputs                       hold, largest      127.0     99.5      86.1
+``uop_ready``                         setup              127.4     78.0      51.8
+``uop_ready``                         hold               118.1     91.1      82.2
+``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     59.4      35.1      21.9
+``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      126.1     95.3      83.7
+``cpl_data0/1[95:7]``                 setup, largest     −16.2     −23.4     −25.4
+``cpl_data0/1[95:7]``                 hold, largest      146.3     110.6     90.5
+``rst_n``                             setup              −45.4     −43.6     −40.5
+``rst_n``                             hold               129.8     98.2      84.7
+``scan_in``                           hold, largest      150.7     109.4     91.2
+``in_ready``, ``ord_`` outputs        latest             658.9     473.6     370.8
+``in_ready``, ``ord_`` outputs        earliest           318.9     235.5     188.7
+``in_cpl_valid``, ``in_cpl_data0/1``  latest             427.9     304.0     236.4
+``in_cpl_valid``, ``in_cpl_data0/1``  earliest           303.0     222.7     177.4
+``uop_valid``, ``uop_data0/1``        latest             589.0     434.2     349.7
+``uop_valid``, ``uop_data0/1``        earliest           315.6     230.5     181.7
+``scan_out``                          latest             478.6     344.4     269.9
+``clk``                               ``minimum_period`` 1,118.1   844.2     709.2
 ===================================== ================== ========= ========= =========
 
 The hold arcs are large because they are referred to the pin. Referred to the mean clock arrival at the registers,
 which is one insertion delay later, every hold arc of the table is negative, so an input may change from that arrival
 on, as the minimum budget of 0 ps states. A top whose tree meets the block as `Clock`_ describes sees the budgets that
-the sign-off judged. With the west report output registers beside their pins, the latest ``in_cpl_`` output arc
-is about 230 ps earlier at SS than in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of
-``uop_valid`` (605.5 ps at SS), and the ``uop_data`` bits leave by 409.9 ps.
+the sign-off judged. The latest ``in_cpl_`` output arc is now that of ``in_cpl_valid[1]``, where on r15 it was a data
+bit at 374.1 ps. With the west report output registers beside their pins, it is still about 180 ps earlier at SS than
+in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of ``uop_valid`` (589.0 ps at SS), and the
+``uop_data`` bits leave by 404.3 ps.
 
 The model has these limits:
 
 * It covers mode ``func`` alone. ``scan_en`` is held at 0 there and has no arc, so neither shift timing nor the
   ``scan_en`` tree is in any view. Shift at the top must be timed with the block's netlist and SPEF and the shift SDC.
 * Paths inside the block appear only through ``minimum_period``, and hold inside the block is not modelled. The view
-  sessions of r15 read a worst setup slack of 64.0 ps at SS and a worst hold slack of 5.5 ps at SS, 5.8 ps at TT and
-  4.4 ps at FF, against the sign-off's +75.5 ps of setup and 8.9, 10.1 and 3.0 ps of hold. Hold at the top is
+  sessions of r20 read a worst setup slack of 57.9 ps at SS and a worst hold slack of 20.5 ps at SS, 11.8 ps at TT and
+  5.2 ps at FF, against the sign-off's +67.0 ps of setup and 18.1, 11.5 and 4.8 ps of hold. Hold at the top is
   therefore best confirmed by flat timing of both netlists with their SPEF.
 
 Open points
