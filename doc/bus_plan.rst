@@ -9,13 +9,16 @@ The release path takes freed ordering entries from the release register to the o
 the ``dec_`` bundle takes the cracker's micro-ops into the skid and lookup stages of the issue unit. Every stage is a
 single cycle at 850 MHz (1,176 ps), from a register or port to a register or port.
 
-Layout figures come from run r15 (runs/r12-release-1-1.rst), the final layout of release 1.1 that ``make final``
-built at commit ``3c6f4ff``. Release 1.1 keeps the buses, their stages and their widths, adds a station row that places
-the west report output registers beside their pins, and stands the report station at 0.4 of its way from the ``cpl_``
-pins to the ``in_cpl_`` pins instead of at the midpoint. The RTL of r15 differs from that of r13 in the scoreboard's
-read stage, which loads only with a read of its banks (``62f07bf``), so the netlist and every placed and routed figure
-below differ from r13's. Testbench figures come from the bench check of the sign-off on that RTL, and they equal those
-of the whole sign-off of r12 (commit ``1dbdc96``). The testbench is that of release 1.0.
+Layout figures come from run r20 (runs/r20-release-1-2.rst), the final layout of release 1.2, built with the flow
+changes of commits ``787511e``, ``e6cbdfa`` and ``6df588e``. Release 1.2 keeps the RTL, the netlist, the stations and
+the layer settings of the buses of release 1.1 (r15). It copies clock gates beside their register groups at the start of
+the clock-tree stage, orders the scan chains by clock-gate branch, repairs hold to a margin by class of end and holds
+back less of M2 and M4 in global routing. All of these act after the stations are placed, so the stations stand where
+they stood in r15, while the clock tree, the repair buffers, the routes and every timed figure below differ from r15's.
+Release 1.1 added a station row that places the west report output registers beside their pins, and stood the report
+station at 0.4 of its way from the ``cpl_`` pins to the ``in_cpl_`` pins instead of at the midpoint. Testbench figures
+come from the bench check of the sign-off on the RTL of ``62f07bf``, which r15 and r20 build, and they equal those of
+the whole sign-off of r12 (commit ``1dbdc96``). The testbench is that of release 1.0.
 
 Buses
 -----
@@ -69,9 +72,9 @@ local routes, so it is not counted on for a bus.
 Up to 620 bus bits cross one cut. The report bus (246) and the release path (12) cross every cut, and the egress bus
 (362) every cut east of the issue register. The long bits of the ``dec_`` bundle (about 100 of 353 run over 20 um)
 lie between the cracker and the issue unit. On M6/M7 the 620 bits take 41% of the 1,508 tracks. Confined to the band
-they would take 82% of its 758 M6 tracks, and on M4/M5 70% of 891 tracks (the band's 1,048 less the 15% that global
-routing holds back on M4 since r15, in place of a fifth). In the global route of r15, with the buses on M6/M7, M4 is
-37.4% used and M6 31.8% (40.1% and 28.5% in r13).
+they would take 82% of its 758 M6 tracks, and on M4/M5 62% of 996 tracks (the band's 1,048 less the 5% that global
+routing holds back on M4 in r20, against 15% in r15). In the global route of r20, with the buses on M6/M7, M4 is 35.6%
+used and M6 32.6% (37.4% and 31.8% in r15).
 
 The wire delay of a stage is taken as 0.38 rcL² + 0.69 rL C\ :sub:`L`, with a tenth of the length on the vertical
 layer and a 1 fF load. The driver's share, 0.69 R\ :sub:`d` cL, differs between the pairs only by their capacitance
@@ -96,9 +99,9 @@ Global routing holds each bus to M6/M7 with a per-net layer range, set in ``tool
 ``flow/groute.tcl`` picks from the table ``bus_layers`` in ``flow/settings.tcl``: the output nets of each bus's stage
 registers, and the nets that they reach through up to three cells of logic before the next registers, where those span
 20 um or more. Shorter nets stay free, since two layers up costs them more in vias than it saves. Nets behind buffers
-that later repairs add take the range over, and ways into pins may leave the pair. In r15 the range holds 1,074 nets
-of the egress bus, 96 of the completion station, 13 of the release path, 817 of the report bus and 58 of the ``dec_``
-bundle (log of the global route), against 376, 39, 7, 598 and 87 in r13. The ``cpl_`` port nets and the tag input
+that later repairs add take the range over, and ways into pins may leave the pair. In r20 the range holds 1,056 nets
+of the egress bus, 89 of the completion station, 12 of the release path, 776 of the report bus and 66 of the ``dec_``
+bundle (log of the global route), against 1,074, 96, 13, 817 and 58 in r15. The ``cpl_`` port nets and the tag input
 registers are not held.
 
 Stations
@@ -131,21 +134,22 @@ west        ``report.report_data0/1_n``,            ``in_cpl_`` pins            
 
 The east output registers are held between the egress station and their pins, because the placer otherwise spread them
 along the band up to 160 um from the pins. The west report output registers are held at their pins in the same way. In
-release 1.0 they stood up to 90 um from the pins, and their long nets to the west edge crossed the ingress region on
-M6, where the first global route of release 1.1 overflowed. The release register is a station of its own at mid-length
-of the release path. The report station counts from pin to pin, since its east input registers have no other anchor.
-It stands at 0.4 of its way, nearer the ``cpl_`` pins, for two reasons. Its first stage reads the sequence tag out of
-the in-flight table and has the least slack of the buses, and at the midpoint, with the netlist of r15, global routing
-overflowed eight gcells along the west edge of the block, where its 246 outputs leave towards the west. Several
-station registers hold the complement of their source (names ending in ``_n``), which changes neither the bits nor the
-stages.
+release 1.0 they stood up to 90 um from the pins, and their long nets to the west edge crossed the ingress region on M6,
+where the first global route of release 1.1 overflowed. The release register is a station of its own at mid-length of
+the release path. The report station counts from pin to pin, since its east input registers have no other anchor. It
+stands at 0.4 of its way, nearer the ``cpl_`` pins, for two reasons. Its first stage reads the sequence tag out of the
+in-flight table and had the least slack of the buses in release 1.1, and at the midpoint, with the netlist of r15,
+global routing overflowed eight gcells along the west edge of the block, where its 246 outputs leave towards the west.
+Several station registers hold the complement of their source (names ending in ``_n``), which changes neither the bits
+nor the stages.
 
 Positions are in um, with x from the west edge of the die (270.1 um wide) and y from its south edge. The planned
 position is the target point (the midpoint, or 0.4 of the way for the report station) of the sources and sinks that
-the script reported at the first global placement of r15. The final target is the same point of the same sources and
+the script reported at the first global placement of r20. The final target is the same point of the same sources and
 sinks on the final layout, and the placed position is the centre of the station's registers there. Off is the
 distance from the final target, and along is the station's place on the line from its sources (0) to its sinks (1).
-All figures are those of r15.
+All figures are those of r20. The planned and placed positions equal those of r15, and the final targets differ from
+r15's by 0.1 um at most.
 
 =========== ===== ============== ============== ============== ====== =======
 station     bits  planned        final          placed         off    along
@@ -153,8 +157,8 @@ station     bits  planned        final          placed         off    along
 =========== ===== ============== ============== ============== ====== =======
 egress      362   223.8, 71.4    220.2, 71.6    223.0, 69.7    3.4    0.53
 output      362   246.5, 71.8    246.5, 71.8    245.7, 69.7    2.2    0.48
-completion  58    230.1, 49.4    226.8, 53.9    229.4, 49.6    5.0    0.44
-release     12    126.4, 48.3    127.5, 48.5    125.6, 48.3    1.8    0.51
+completion  58    230.1, 49.4    226.9, 53.8    229.4, 49.6    4.9    0.44
+release     12    126.4, 48.3    127.4, 48.5    125.6, 48.3    1.8    0.51
 report      246   162.0, 34.8    162.0, 34.8    161.1, 55.0    20.2   0.41
 west        246   0.0, 55.4      0.0, 55.4      3.6, 55.4      3.5    0.50
 =========== ===== ============== ============== ============== ====== =======
@@ -164,65 +168,70 @@ blocks are 77 um tall, so their centres stand at y 69.7 instead of 71.4 and 71.8
 east of its final target, because the issue register settled about 7 um further west after the station was placed.
 The report station fills the band, so its centre stands 20.2 um north of its target at x 162.0, and its registers
 span x 159.7 to 163.2. The west block stands against the west edge of the core, its registers from x 2.9 to 5.6 as in
-r13. The completion station stands within 1 um of its planned place, and its sources and sinks settled 5.0 um from it
-later. The stations split each bus as a whole and not each bit. In r15 the issue register spreads from x 83.5 to
-253.4, the ``dec_`` registers from 73.6 to 258.1 and the report's east input registers from 201.2 to 261.8, so the bits
-of one stage differ in length by up to about 185 um.
+r13 and r15. The completion station stands within 1 um of its planned place, and its sources and sinks settled 4.9 um
+from it later. The stations split each bus as a whole and not each bit. In r20 the issue register spreads from x 83.3
+to 253.4, the ``dec_`` registers from 74.2 to 258.4 and the report's east input registers from 201.1 to 262.7, so the
+bits of one stage differ in length by up to about 185 um.
 
 Repeaters
 ---------
 
 The flow places no bus repeater by script. The only buffers that a script of the flow places are the port buffers, one
-at every port whose net reaches logic (``port_*``, 1,102 in the hand-off netlist of r15, 1,205 in r13), which the buses
-meet at the ``uop_``, ``cpl_`` and ``in_cpl_`` pins. Every other buffer on a bus was added by the router's repairs: in
-the timing-driven global placement, in the setup and slew repair of the repair stage, and in the hold repair of the
-repair stage, after global routing and in the ECO stage, which added 204 hold buffers to the block in r15 (11 in r13).
+at every port whose net reaches logic (``port_*``, 1,102 in the final database of r20, as in the hand-off netlist of
+r15), which the buses meet at the ``uop_``, ``cpl_`` and ``in_cpl_`` pins. Every other buffer on a bus was added by the
+router's repairs: in the timing-driven global placement, in the setup and slew repair of the repair stage, and in the
+hold repair of the repair stage, after global routing and in the ECO stage. In r20 the hold repair after global
+routing added 456 hold buffers to the block (483 in r15), and the ECO stage found timing met on the extracted wires
+and changed nothing, where in r15 it added 204.
 
 The table counts the distinct buffers on the worst path to each end pin of a stage (columns ``port``, ``buf`` and
 ``hold`` of ``build/reports/bus_plan.txt``). Hold buffers on these setup paths add delay that the stages can spare.
-For r08 each buffer was also traced to the stage of the flow that added it. That query was not repeated for r13 or
-r15, so the table gives the report's three columns only, from the bus plan of r15.
+For r08 each buffer was also traced to the stage of the flow that added it. That query was not repeated for r13, r15
+or r20, so the table gives the report's three columns only, from the bus plan of r20.
 
 ========== ================================== ====== ========== ========== ==========
 bus        stage                              length port       other      hold
                                               (um)   buffers    buffers    buffers
                                                      (script)   (repair)   (repair)
 ========== ================================== ====== ========== ========== ==========
-egress     issue register to station          160.4  0          74         168
-egress     station to egress buffer           109.8  0          93         241
-egress     station to output register         70.7   0          161        67
-egress     egress buffer to output register   130.4  0          101        67
+egress     issue register to station          161.0  0          72         53
+egress     station to egress buffer           110.2  0          68         47
+egress     station to output register         70.7   0          99         26
+egress     egress buffer to output register   131.0  0          31         26
 egress     output register to ``uop_`` pin    98.2   304        58         0
-egress     credit return to issue             2.5    0          0          0
-completion ``cpl_`` pin to input register     42.7   16         0          17
-completion input register to in-flight check  39.9   0          3          0
-completion input register to station          50.9   0          44         0
-completion station to scoreboard queue        84.7   0          0          0
+egress     credit return to issue             3.0    0          0          0
+completion ``cpl_`` pin to input register     42.7   16         13         17
+completion input register to in-flight check  34.8   0          1          0
+completion input register to station          50.9   0          32         0
+completion station to scoreboard queue        85.1   0          0          0
 completion station to release register        110.8  0          12         0
-release    release register to ordering unit  90.6   0          0          0
-report     ``cpl_`` pin to status register    87.9   178        73         131
-report     input register to station          140.3  0          54         0
-report     station to west output register    173.4  0          230        0
-report     output register to ``in_cpl_`` pin 20.4   62         185        0
-``dec_``   cracker to skid register           146.4  0          1          201
-``dec_``   cracker to lookup stage            161.1  0          34         250
-``dec_``   cracker to scoreboard lookup       182.1  0          11         0
+release    release register to ordering unit  90.9   0          3          0
+report     ``cpl_`` pin to status register    87.9   178        120        158
+report     input register to station          140.1  0          49         0
+report     station to west output register    173.4  0          245        0
+report     output register to ``in_cpl_`` pin 20.4   62         191        0
+``dec_``   cracker to skid register           145.6  0          2          181
+``dec_``   cracker to lookup stage            161.8  0          1          48
+``dec_``   cracker to scoreboard lookup       182.3  0          10         0
 ========== ================================== ====== ========== ========== ==========
 
 With the west output registers at the pins, the report's long stage is the one from the station to those registers
-(173.4 um in r15), and repair put 230 buffers on its 246 bits. The stage from the output registers to the ``in_cpl_``
-pins is 20.4 um long. At 184 of its 246 pins repair replaced the script's port buffer with a ``BUFx2`` of its own,
-which drives the pin, so 62 port buffers remain on that stage. At the ``uop_`` pins it did the same at 58 of 362 pins,
-which leaves 304 (hand-off netlist of r15). The sign-off's electrical check of r15 finds a buffer between every port
-and its logic. The release register to the ordering unit (90.6 um) has no buffer and keeps 470.8 ps of slack. Hold
-repair added most on the ``dec_`` bundle's lookup and skid stages (250 and 201 buffers), on the egress stages from
-the station to the egress buffer (241) and from the issue register to the station (168), and 131 on the report's
-``cpl_`` pin stage.
+(173.4 um in r20), and repair put 245 buffers on its 246 bits. The stage from the output registers to the ``in_cpl_``
+pins is 20.4 um long. At 184 of its 246 pins repair replaced the script's port buffer with a ``BUFx2`` of its own, which
+drives the pin, so 62 port buffers remain on that stage. At the ``uop_`` pins it did the same at 58 of 362 pins, which
+leaves 304 (final database of r20, the same counts as in the hand-off netlist of r15). The sign-off's electrical check
+of r20 finds a buffer between every port and its logic. The release register to the ordering unit (90.9 um) has 3 repair
+buffers on its worst paths, where it had none in r15, and keeps 431.6 ps of slack. Hold repair added most on the
+``dec_`` bundle's skid stage (181 buffers) and on the report's ``cpl_`` pin stage (158, against 131 in r15). On the
+other stages between registers it added far fewer than in r15, where the ``dec_`` lookup stage took 250, the egress
+stage from the station to the egress buffer 241 and the one from the issue register to the station 168 (48, 47 and 53 in
+r20), since release 1.2 lowers the clock skew with the copied clock gates and repairs paths between flops to a hold
+margin of 6 ps in place of 12 ps.
 
 Stage timing
 ------------
 
-Slack is the worst setup slack at SS (0.63 V, 100 C) on the parasitics extracted from the final layout of r15, with
+Slack is the worst setup slack at SS (0.63 V, 100 C) on the parasitics extracted from the final layout of r20, with
 the 35 ps setup uncertainty and the 5% derates of the constraints. Length is the largest Manhattan distance between
 the start and end of the worst path to each end pin. The M6/M7 share is that of the routed wire of the nets on those
 paths.
@@ -231,67 +240,75 @@ paths.
 bus        stage                              bits   ends   slack (ps) M6/M7
                                                                        share
 ========== ================================== ====== ====== ========== ========
-egress     issue register to station          362    362    718.5      91%
-egress     station to egress buffer           361    1,444  761.8      80%
-egress     station to output register         362    362    599.3      67%
-egress     egress buffer to output register   1,444  361    696.1      39%
-egress     output register to ``uop_`` pin    362    362    501.9      78%
-egress     credit return to issue             1      3      909.5      0%
-completion ``cpl_`` pin to input register     16     16     520.0      34%
-completion input register to in-flight check  16     64     239.8      12%
-completion input register to station          16     58     156.5      26%
-completion station to scoreboard queue        48     555    493.3      68%
-completion station to release register        16     12     765.6      97%
-release    release register to ordering unit  12     80     470.8      40%
-report     ``cpl_`` pin to status register    178    178    503.1      37%
-report     input register to station          194    246    133.6      67%
-report     station to west output register    246    246    618.5      99%
-report     output register to ``in_cpl_`` pin 246    246    496.7      7%
-``dec_``   cracker to skid register           353    354    693.3      42%
-``dec_``   cracker to lookup stage            353    353    681.5      46%
-``dec_``   cracker to scoreboard lookup       19     133    236.0      68%
+egress     issue register to station          362    362    758.4      92%
+egress     station to egress buffer           361    1,444  760.6      82%
+egress     station to output register         362    362    647.6      66%
+egress     egress buffer to output register   1,444  361    711.6      36%
+egress     output register to ``uop_`` pin    362    362    486.3      79%
+egress     credit return to issue             1      3      907.9      0%
+completion ``cpl_`` pin to input register     16     16     507.0      32%
+completion input register to in-flight check  16     64     225.3      12%
+completion input register to station          16     58     82.7       26%
+completion station to scoreboard queue        48     555    506.9      69%
+completion station to release register        16     12     733.0      95%
+release    release register to ordering unit  12     80     431.6      37%
+report     ``cpl_`` pin to status register    178    178    502.8      57%
+report     input register to station          194    246    86.1       69%
+report     station to west output register    246    246    672.2      99%
+report     output register to ``in_cpl_`` pin 246    246    415.8      12%
+``dec_``   cracker to skid register           353    354    682.5      43%
+``dec_``   cracker to lookup stage            353    353    685.0      48%
+``dec_``   cracker to scoreboard lookup       19     133    224.6      69%
 ========== ================================== ====== ====== ========== ========
 
-Every stage meets setup in r15. The worst is still the report bus from the east input registers to the report
-station, at 133.6 ps (80.7 ps in r13), whose path reads the sequence tag from the in-flight table (a 64-to-1 choice)
-before the station. With the station at 0.4 of its way this stage is 140.3 um long, against 150.4 um in r13, and the
-stage after the station, which has slack to spare, grew from 159.2 to 173.4 um. The worst setup slack of the whole
-block in the sign-off of r15 is 75.5 ps, on a path from an ingress slot register (``u_ingress.slot_word0[97]``) to the
-wait bits of an ordering entry (``u_order.entry_wait[4][2]``), outside these stages.
+Every stage meets setup in r20. The worst is now the completion bus from the east input registers to the completion
+station, at 82.7 ps (156.5 ps in r15), whose path decodes the tag and reads the ordering index of the completed micro-op
+out of the in-flight table (a 64-to-1 choice) into ``completion.done_order1_n``. Next is the report bus from the east
+input registers to the report station, at 86.1 ps (133.6 ps in r15, the worst stage of release 1.1), whose path reads
+the sequence tag out of the same table. Both start at the tag bits of the east input registers. Their launch clocks come
+as much later than their capture clocks as in r15 (48.5 and 45.1 ps in r20, 48.7 and 43.7 ps in r15), but their data
+paths are 61 and 42 ps slower, most of it in the decode of the tag that selects the table entry, which repair built from
+other cells and buffers than in r15. The completion stage also loses 11 ps of clock pessimism removal, because its
+launch and capture clock paths part nearer the root. With the report station at 0.4 of its way the report stage is
+140.1 um long (150.4 um at the midpoint in r13), and the stage after the station, which has slack to spare, is 173.4 um.
+The worst setup slack of the whole block in the sign-off of r20 is 67.0 ps (75.5 ps in r15), on a path from an ingress
+slot register (``u_ingress.slot_word0[97]``) through the range compare of the ordering unit to the wait bits of an
+ordering entry (``u_order.entry_wait[2][0]``), outside these stages.
 
-The egress buffer's entries stand in a generate block in release 1.1, and the pattern of ``make bus-plan`` matches
+The egress buffer's entries stand in a generate block since release 1.1, and the pattern of ``make bus-plan`` matches
 their micro-op bits and their ``pair`` bit, which has no index. The two stages through the buffer count 361 bits and
-1,444 ends, and 1,444 bits and 361 ends, unchanged from r08 and r13.
+1,444 ends, and 1,444 bits and 361 ends, unchanged from r08, r13 and r15.
 
-Over each bus, the share of its routed stage wire on M6/M7 in r15 is:
+Over each bus, the share of its routed stage wire on M6/M7 in r20 is:
 
 ========== =========== =========== ========
 bus        wire (um)   on M6/M7    share
                        (um)
 ========== =========== =========== ========
-egress     66,725      49,347      74.0%
-completion 11,971      5,177       43.2%
-release    1,345       543         40.3%
-report     80,588      62,373      77.4%
-``dec_``   7,504       3,944       52.6%
+egress     67,334      50,017      74.3%
+completion 11,508      4,929       42.8%
+release    1,284       469         36.6%
+report     81,167      65,507      80.7%
+``dec_``   7,476       4,033       54.0%
 ========== =========== =========== ========
 
-Of the stages over 100 um that the layer range holds, those of the egress, completion and report buses keep 67% to
-99% of their wire on the pair. The ``dec_`` stages to the skid and lookup registers, now 146.4 and 161.1 um long, keep
-only 42% and 46%, and the stage to the scoreboard lookup 68%. Why the two stages keep less than half was not traced.
-The release path, 90.6 um long, keeps 40%. The stages that stay free (the egress buffer to the output registers, the
+Of the stages over 100 um that the layer range holds, those of the egress, completion and report buses keep 69% to
+99% of their wire on the pair. The ``dec_`` stages to the skid and lookup registers, 145.6 and 161.8 um long, keep
+only 43% and 48%, and the stage to the scoreboard lookup 69%. Why the two stages keep less than half was not traced.
+The release path, 90.9 um long, keeps 37%. The stages that stay free (the egress buffer to the output registers, the
 in-flight check, the west output registers to their pins) and the port stages, whose nets are not held, bring the
 shares of whole buses down.
 
 Latency
 -------
 
-The latencies were measured by the latency run of the testbench (``+test=latency``, seed 1) on the RTL of r15, built
-in Verilator by the sign-off's lock, design, bench, coverage and mutant checks on the RTL of ``62f07bf``, which r15
-builds (``3c6f4ff`` changes no RTL). All five checks passed, the bench check with all 15 of its items. Every latency
-line equals that of the whole sign-off of r12 (commit ``1dbdc96``) and of release 1.0. The run sends one transfer
-into an idle block for each ordered pair of classes and each class alone, and prints each slot's latency, counted as
-doc/interface.rst, "Latency and throughput", states.
+The latencies were measured by the latency run of the testbench (``+test=latency``, seed 1) on the RTL of ``62f07bf``,
+built in Verilator by the sign-off's lock, design, bench, coverage and mutant checks. r15 and r20 build that RTL with
+that testbench (``3c6f4ff`` and release 1.2 change neither), and the sign-off record of r20 holds none of these checks.
+All five checks passed, the bench check with all 15 of its items. Every latency line equals that of the whole sign-off
+of r12 (commit ``1dbdc96``) and of release 1.0. The run sends one transfer into an idle block for each ordered pair of
+classes and each class alone, and prints each slot's latency, counted as doc/interface.rst, "Latency and throughput",
+states.
 
 ======================= ====== ========== ========== ========== ========== ==========
 slot 0 class            slot 0 slot 1     slot 1     slot 1     slot 1     slot 1
@@ -334,28 +351,29 @@ Figures on the SRAM model
 -------------------------
 
 The SRAM macros have a typical-only timing model, and the constraints derate them by 10%. One stage ends at SRAM pins:
-the ``dec_`` bundle's scoreboard lookup, whose worst slack at the pins of the scoreboard banks is 332.1 ps in r15
-(column "at SRAM pins" of ``build/reports/bus_plan.txt``). That figure is an estimate. The stage's worst slack
-(236.0 ps) ends at a register and does not rest on the SRAM model. No other stage starts or ends at an SRAM pin.
+the ``dec_`` bundle's scoreboard lookup, whose worst slack at the pins of the scoreboard banks is 341.1 ps in r20
+(332.1 ps in r15, column "at SRAM pins" of ``build/reports/bus_plan.txt``). That figure is an estimate. The stage's
+worst slack (224.6 ps) ends at a register and does not rest on the SRAM model. No other stage starts or ends at an SRAM
+pin.
 
 Measurement
 -----------
 
-``make bus-plan`` runs ``scripts/bus_plan.tcl`` through the router on the final database (``REPORT_DB``) with the
-SPEF of the finish stage, and extracts the parasitics itself when there is no SPEF. It finds the registers of each
-stage from the RTL instance names, leaves the scan pins out of the end pins because ``scan_en`` is low in functional
-mode, and reads the layer lengths from the routed wires. For each stage it prints the bits, ends, worst slack,
-length, the buffers on the worst path to each end (port buffers, other buffers and hold cells), the routed length on
-each layer and the share on the bus's pair. It also prints each bus's routed wire on its pair from ``bus_layers`` and
-each station of ``bus_stations`` against the midpoint of its sources and sinks. A stage fails when its slack is
-negative or when its patterns match nothing or no timed path joins them, and a bus without routed wire or a station
-whose patterns match nothing fails too. On r15 it ended with ``19 passed, 0 failed``, with six stations against their
-midpoints. The script does not read ``station_along``, so it measures the report station against the midpoint
-(135.0, 38.3) and reports it 31.0 um off. The station table above gives it against its target at 0.4 of the way.
+``make bus-plan`` runs ``scripts/bus_plan.tcl`` through the router on the final database (``REPORT_DB``) with the SPEF
+of the finish stage, and extracts the parasitics itself when there is no SPEF. It finds the registers of each stage from
+the RTL instance names, leaves the scan pins out of the end pins because ``scan_en`` is low in functional mode, and
+reads the layer lengths from the routed wires. For each stage it prints the bits, ends, worst slack, length, the buffers
+on the worst path to each end (port buffers, other buffers and hold cells), the routed length on each layer and the
+share on the bus's pair. It also prints each bus's routed wire on its pair from ``bus_layers`` and each station of
+``bus_stations`` against the midpoint of its sources and sinks. A stage fails when its slack is negative or when its
+patterns match nothing or no timed path joins them, and a bus without routed wire or a station whose patterns match
+nothing fails too. On r20 it ended with ``19 passed, 0 failed``, as on r15, with six stations against their midpoints.
+The script does not read ``station_along``, so it measures the report station against the midpoint (135.0, 38.3) and
+reports it 31.0 um off. The station table above gives it against its target at 0.4 of the way.
 
 ``make bus-plan-selftest`` times the same layout with the clock period cut to 900 ps and must see the check fail. On
 r08 it ended with ``16 passed, 3 failed``: the in-flight check at −53.2 ps, the report's input register to station at
-−169.9 ps and its output register to ``in_cpl_`` pin at −46.1 ps. It was not run on r13 or r15.
+−169.9 ps and its output register to ``in_cpl_`` pin at −46.1 ps. It was not run on r13, r15 or r20.
 
 Not measured
 ------------
@@ -366,7 +384,7 @@ Not measured
 * The wire delay of each stage apart from its cell delay. The delays in the layer-pair derivation are computed from
   the layer settings, not extracted.
 * Buffers off the worst path to each end pin, which the repeater counts leave out, and the stage of the flow that
-  added each buffer on r15.
+  added each buffer on r20.
 * The latencies on a netlist. The testbench ran on the RTL with one seed, and cycle counts on the layout rest on
   setup being met at every stage.
 * Shift mode, in which no bus carries data.
@@ -374,15 +392,14 @@ Not measured
 Open items
 ----------
 
-* No repeater is placed by script on any bus. The stages meet setup with buffers from placement and repair only, and the
-  release path (90.6 um in r15) has none.
+* No repeater is placed by script on any bus. The stages meet setup with buffers from placement and repair only. The
+  release path (90.9 um in r20) had none in r15 and has 3 from repair in r20.
 * The issue register, the cracker's output register and the report's east input registers are spread along the band bit
   by bit, so each station splits its bus as a whole. Holding the issue register in a block of its own would need room
   near the issue logic, which was not tried.
-* The report's east input registers are left as the placer has them, so its ``cpl_`` pin stage runs 87.9 um in r15
-  (124.5 um in r13).
-  Holding them at their pins as well left two overflowing gcells in trial builds of the revision 2 netlist, and it was
-  not tried again in release 1.1.
+* The report's east input registers are left as the placer has them, so its ``cpl_`` pin stage runs 87.9 um in r20, as
+  in r15 (124.5 um in r13). Holding them at their pins as well left two overflowing gcells in trial builds of the
+  revision 2 netlist, and it was not tried again in release 1.1 or 1.2.
 * The share of a bus on its pair counts its short and port stages, which are not held by design.
 * ``make bus-plan`` measures every station against its midpoint, also the report station, whose target lies at 0.4
   of its way.
