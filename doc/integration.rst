@@ -12,9 +12,8 @@ table names it, and otherwise from run r15 (runs/r12-release-1-1.rst), the final
 changes how the clock tree is built and how hold is repaired (copies of the wide clock gates, a spacing rule on long
 clock trunks, scan chains ordered by clock-gate branch, hold margins by class of end), not the function, the netlist,
 the ports, the outline or the pins, and its abstract LEF is the same file, byte for byte, as that of r15. The
-sections on power, the clock and scan, and the open points give the figures of r20. The hand-off views and the
-timing model are rebuilt from each layout by ``make handoff``, and their sections give the figures of the views of
-r15 where they name it. The completion report outputs ``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the
+sections on power, the clock and scan, the hand-off views, the timing model and the open points give the figures
+of r20 and r21. The completion report outputs ``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the
 west edge came with revision 2 of release 1.0.
 
 The sign-off of r20 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
@@ -424,11 +423,11 @@ those of r21.
 view                                       how it is made                         what checks it
 ========================================== ====================================== ==================================
 ``pungwe_seq.gds``                         copy of the final GDS, merged from     DRC and LVS by tracing
-                                           the final DEF and the cells' GDS       R21_VERDICT on the GDS of r21
+                                           the final DEF and the cells' GDS       passed on the GDS of r21
                                                                                   (same bytes as its final GDS)
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
                                            without fillers and taps, scan chains  file, r20). Sign-off equivalence
-                                           included                               R21_VERDICT on the layout of r21
+                                           included                               passed on the layout of r21
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -473,10 +472,10 @@ and the fast corner, with no RC spread between them.
 What was not checked:
 
 * The kit has no LVS deck, so the sign-off traces metal and vias to the cells' pins and extracts no device, with the
-  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 43,316 markers in 14 rules that
-  stock blocks break too were not judged (r16).
-* In the sign-off of r21 the equivalence of the layout's netlist with the synthesized netlist and with the RTL, with
-  ``scan_en`` at 0, R21_VERDICT. The hand-off netlist, written from the same database, is not compared by the
+  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 42,829 markers in 13 rules that
+  stock blocks break too were not judged (r21).
+* In the sign-off of r21 the layout's netlist was proved equal to the synthesized netlist and to the RTL, with
+  ``scan_en`` at 0: 14,077 registers' next states, 14,037 clocks and resets and 614 outputs. The hand-off netlist, written from the same database, is not compared by the
   sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow, before the clock
   tree, equal to the RTL with ``scan_en`` at 0. The placed DEF of r20 is that of r16, byte for byte, and the clock
   gate copies are made after it, so only the sign-off's check covers them. ``scan_out`` is covered only by the scan
@@ -555,9 +554,10 @@ Open points
 * The LEF closes M1 to M9 over the whole block, so the top has no routing over it, although the layout leaves room
   between the mesh straps on M8 and M9.
 * The three SPEF files are one extraction, so the views give the top no RC corners (`Hand-off views`_).
-* The reference pin of the hand-off SDC is clocked 12.7 ps after the mean arrival that the port budgets were signed
-  off against at SS, 5.7 ps after it at TT and 1.0 ps after it at FF (r15).
-* The project's own clock check fails on r15 with 44.8 ps of register skew at SS against 40 ps, and the miss stands in
-  signoff/pending (`Clock`_).
-* The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates. The power with
-  every macro port clocked is an estimate for release 1.1, and its drop is that of release 1.0 (`Power`_).
+* The reference pin of the hand-off SDC is clocked 3.5 ps after the mean arrival that the port budgets were signed
+  off against at SS, 2.9 ps after it at TT and 2.6 ps after it at FF (r20).
+* With every macro port clocked in every cycle, the project's own estimate of the static drop is 3.75% on ``VDD``
+  and 4.67% on ``VSS``, over the 3% limit, and the sign-off does not measure that case. The estimate reads the
+  workload's drops at the macros 1.65 and 1.98 times the sign-off's, for a cause not found, so the share left for the
+  top rests on release 1.0's sign-off at the bound (`Power`_).
+* The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates.

@@ -398,7 +398,8 @@ Surviving mutants
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic from the RTL.
 On the RTL of release 1.1, with a clock gate for each table entry and the SRAM clocks gated, it catches 30 of 30 and
-19 of 20, against bars of 26 and 14 (runs r12 and r16, runs/r12-release-1-1.rst and runs/r16-release-1-1.rst). Release 1.0 caught 29 of 30 and 16 of 20 of
+19 of 20, against bars of 26 and 14 (runs r12 and r16, runs/r12-release-1-1.rst and runs/r16-release-1-1.rst), and
+so again in release 1.2, whose RTL is unchanged (run r21, runs/r20-release-1-2.rst). Release 1.0 caught 29 of 30 and 16 of 20 of
 its own draw (runs r09 and r10, runs/r09-release.rst); its survivors 17, 94, 95, 97 and 107 changed no port in any
 cycle, for the reasons that follow for the one survivor of release 1.1.
 
