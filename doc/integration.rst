@@ -19,7 +19,8 @@ west edge came with revision 2 of release 1.0.
 The sign-off of r20 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
 electrical checks, which all passed, and the project's own checks ran on the same layout and all passed. Run r21
 rebuilt the same final DEF from a clean checkout of commit ``515f502`` and ran the whole sign-off on it, the testbench
-on the netlists, equivalence, DRC and LVS included (runs/r20-release-1-2.rst). Figures carried over from release 1.0
+on the netlists, equivalence, DRC and LVS included: ``SIGNOFF PASS`` with 29 checks passed, and the release run r22 on
+the same checkout passed as well (runs/r20-release-1-2.rst). Figures carried over from release 1.0
 name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst), and those of release 1.1 run r15 or r16
 (runs/r16-release-1-1.rst).
 

@@ -5,27 +5,32 @@ Each row is one run of the flow at the commit named in its record. Slack is at t
 specification's uncertainty. Before the clock tree the clock is ideal, so hold is shown only for information.
 Area is standard-cell area after scan insertion, without macros.
 
-=== ====================== ============== ========== ======== ========== ======== === ==========
-run record                 stage reached  WNS (ps)   TNS (ps) hold (ps)  overflow DRC area (um2)
-=== ====================== ============== ========== ======== ========== ======== === ==========
-r01 `r01-trial-synthesis`_ synthesis      −38 (est.) −282     n/a        n/a      n/a 7,319
-r02 `r02-placement`_       detailed place +7.4       0        −7.6       n/a      n/a 8,475
-r03 `r03-route`_           final layout   +60.7      0        +4.3 (FF)  0        n/a 9,251
-r04 `r04-signoff-1`_       whole sign-off +86.8      0        −1.9 (FF)  0        187 9,263
-r05 `r05-signoff-2`_       whole sign-off +63.1      0        +7.8 (FF)  0        0   9,184
-r06 `r06-signoff-3`_       SIGNOFF PASS   +63.1      0        +7.8 (FF)  0        0   9,184
-r07 `r07-scan-hold`_       final layout   +53.2      0        +10.1 (FF) 0        n/a 8,896
-r08 `r08-revision-2`_      whole sign-off +86.6      0        +8.7 (FF)  0        0   11,425
-r09 `r09-release`_         SIGNOFF PASS   +86.6      0        +8.7 (FF)  0        0   11,425
-r10 `r09-release`_         release, PASS  +86.6      0        +8.7 (FF)  0        0   11,425
-r11 `r11-attribution`_     r09 netlist    n/a        n/a      n/a        n/a      n/a 9,377 (synth)
-r12 `r12-release-1-1`_     SIGNOFF PASS   +69.7      0        +4.2 (FF)  0        0   10,046
-r13 `r12-release-1-1`_     layout checks  +42.9      0        +3.4 (FF)  0        n/a 10,031
-r14 `r12-release-1-1`_     SIGNOFF PASS   +42.9      0        +3.4 (FF)  0        0   10,031
-r15 `r12-release-1-1`_     layout checks  +75.5      0        +3.0 (FF)  0        n/a 10,061
-r16 `r16-release-1-1`_     SIGNOFF PASS   +75.5      0        +3.0 (FF)  0        0   10,061
-r17 `r16-release-1-1`_     release        +75.5      0        +3.0 (FF)  0        0   10,061
-=== ====================== ============== ========== ======== ========== ======== === ==========
+=== ========================= ============== ========== ======== ========== ======== === =============
+run record                    stage reached  WNS (ps)   TNS (ps) hold (ps)  overflow DRC area (um2)
+=== ========================= ============== ========== ======== ========== ======== === =============
+r01 `r01-trial-synthesis`_    synthesis      −38 (est.) −282     n/a        n/a      n/a 7,319
+r02 `r02-placement`_          detailed place +7.4       0        −7.6       n/a      n/a 8,475
+r03 `r03-route`_              final layout   +60.7      0        +4.3 (FF)  0        n/a 9,251
+r04 `r04-signoff-1`_          whole sign-off +86.8      0        −1.9 (FF)  0        187 9,263
+r05 `r05-signoff-2`_          whole sign-off +63.1      0        +7.8 (FF)  0        0   9,184
+r06 `r06-signoff-3`_          SIGNOFF PASS   +63.1      0        +7.8 (FF)  0        0   9,184
+r07 `r07-scan-hold`_          final layout   +53.2      0        +10.1 (FF) 0        n/a 8,896
+r08 `r08-revision-2`_         whole sign-off +86.6      0        +8.7 (FF)  0        0   11,425
+r09 `r09-release`_            SIGNOFF PASS   +86.6      0        +8.7 (FF)  0        0   11,425
+r10 `r09-release`_            release, PASS  +86.6      0        +8.7 (FF)  0        0   11,425
+r11 `r11-attribution`_        r09 netlist    n/a        n/a      n/a        n/a      n/a 9,377 (synth)
+r12 `r12-release-1-1`_        SIGNOFF PASS   +69.7      0        +4.2 (FF)  0        0   10,046
+r13 `r12-release-1-1`_        layout checks  +42.9      0        +3.4 (FF)  0        n/a 10,031
+r14 `r12-release-1-1`_        SIGNOFF PASS   +42.9      0        +3.4 (FF)  0        0   10,031
+r15 `r12-release-1-1`_        layout checks  +75.5      0        +3.0 (FF)  0        n/a 10,061
+r16 `r16-release-1-1`_        SIGNOFF PASS   +75.5      0        +3.0 (FF)  0        0   10,061
+r17 `r16-release-1-1`_        release        +75.5      0        +3.0 (FF)  0        0   10,061
+r18 `r18-clock-skew-sources`_ r15 clock tree n/a        n/a      n/a        n/a      n/a n/a
+r19 `r19-release-1-2-trials`_ 12 trials      +46 to +87 0        n/a        0 to 19  n/a n/a
+r20 `r20-release-1-2`_        layout checks  +67.0      0        +4.8 (FF)  0        n/a 10,187
+r21 `r20-release-1-2`_        SIGNOFF PASS   +67.0      0        +4.8 (FF)  0        0   10,187
+r22 `r20-release-1-2`_        release        +67.0       0        +4.8 (FF)  0        0   10,187
+=== ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
 .. _r02-placement: r02-placement.rst
@@ -39,3 +44,6 @@ r17 `r16-release-1-1`_     release        +75.5      0        +3.0 (FF)  0      
 .. _r11-attribution: r11-attribution.rst
 .. _r12-release-1-1: r12-release-1-1.rst
 .. _r16-release-1-1: r16-release-1-1.rst
+.. _r18-clock-skew-sources: r18-clock-skew-sources.rst
+.. _r19-release-1-2-trials: r19-release-1-2-trials.rst
+.. _r20-release-1-2: r20-release-1-2.rst
