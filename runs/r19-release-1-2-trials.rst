@@ -19,8 +19,8 @@ D     B with the rule on trunks of 60 um or more                    187    29.4,
 E     B with the scan chains ordered by branch                      187    37.0, 25.0, 22.6     2,374        1        +56.7
 F     D and E together                                              187    34.6, 22.8, 22.3     2,374        4        +61.7
 G     F with 10% of M4 held back in place of 15%                    187    30.8, 22.5, 20.7     2,374        0        +58.2
-H     G with the copies made at the start of the clock-tree stage   196    33.0, 24.2, 20.7     2,369        2        +46.7
-I     H with 15% of M2 held back in place of 20%                    196    33.6, 23.2, 19.3     2,369        1        +46.2
+H     G with the copies made at the start of the clock-tree stage   187    33.0, 24.2, 20.7     2,369        2        +46.7
+I     H with 15% of M2 held back in place of 20%                    187    33.6, 23.2, 19.3     2,369        1        +46.2
 J     I with 40 um squares                                          259    31.5, 20.5, 20.5     2,644        0        +56.4
 K     J with hold margins by class (12, 6 and 4 ps)                 259    31.4, 22.7, 22.2     2,475        1        +56.9
 L     K with 5% of M4 held back in place of 10%                     259    31.8, 20.6, 19.5     2,475        0        +57.9
@@ -35,7 +35,7 @@ The trials show where each finding of r18 is answered, and what each fix costs.
    At SS the skew stayed at 38.3 ps, with the ungated registers (201 flops over the whole band, 29.7 ps among
    themselves) and a scoreboard read stage, 96 um wide but with only 16 registers, at the late end.
 2. Trunks without the spacing rule (finding 2). The rule on every clock net that drives only the tree (A) cut the
-   skew to 38.9 ps at SS but overflowed global routing in 19 gcells. On the trunks of 60 um and more alone, 16 to 26
+   skew to 38.9 ps at SS but overflowed global routing in 19 gcells. On the trunks of 60 um and more alone, 10 to 26
    nets once the gates are copied, it cost little room (D: 29.4 ps at SS).
 3. Small branches early (finding 3). No fix was tried for it. The copies make more branches small: the earliest
    registers of L sit behind the smallest copies (8 or 9 registers of an in-flight entry), 10 to 11 ps earlier than
@@ -49,7 +49,7 @@ CI proves. The sign-off's own equivalence check, which proves clock gates as ena
 with them.
 
 Three other candidates were judged without a run. Holding each in-flight entry together in the east zone, where
-the plan puts the table, would take the sequence and order fields, 40 of the 63 registers of an entry, away from the
+the plan puts the table, would take the sequence and order fields, 37 of the 63 registers of an entry, away from the
 report station and the completion logic that read them, and lengthen the report bus's first stage, the stage with
 the least slack of the buses. Routing the clock nets before the signal nets has no setting in the router. The long
 leaf wire of r18 (a leaf buffer 65 um from its driver) is shorter once the gates are copied. In L the widest gated
@@ -58,10 +58,9 @@ under the 8 registers that a copy needs, and the cracker's lane 0, 97 registers 
 
 The hold buffers fell for three reasons. The scan chains, ordered by branch (E), change branch 1,316 times in place
 of 2,190 (1,392 in place of 2,297 in L, with its smaller squares), and the scan hops took 283 buffers in place of
-1,021. The copies and the lower skew took the
-functional paths from 964 to 449 and 462 buffers (B, E). Hold margins by class of end (K) took another 186 off the
-functional paths: ports, macro pins and the first flop of each chain keep 12 ps, paths between flops and into gate
-enables get 6 ps, and the scan hops 4 ps. The wire of E is 32 mm longer than that of B (717 mm against 685 mm),
+1,021. The copies and the lower skew took the functional paths from 964 to 462 and 449 buffers (B, E). Hold margins
+by class of end (K) took another 186 off the functional paths: ports, macro pins and the first flop of each chain
+keep 12 ps, paths between flops and into gate enables get 6 ps, and the scan hops 4 ps. The wire of E is 32 mm longer than that of B (717 mm against 685 mm),
 since a chain crosses its strip once for each branch.
 
 Global routing overflowed by one or two gcells in most trials, each an edge one track over the adjusted capacity
