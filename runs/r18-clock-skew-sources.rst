@@ -134,4 +134,4 @@ Findings
    9.5 ps slower in wire and up to 27 ps slower in slew than estimated.
 3. Small branches come up to 13 ps early against the same estimate, which widens the skew from the other side.
 
-What each finding led to is in runs/r19-release-1-2.rst.
+What each finding led to is in runs/r19-release-1-2-trials.rst.
