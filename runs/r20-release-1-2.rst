@@ -166,7 +166,7 @@ r22 ran ``signoff run signoff/pungwe_seq.toml --release --out build/signoff/rele
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS pungwe_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its ``report.json`` holds ``"release": true``. No row stands in signoff/pending, and the project's own checks of r21
+Its ``report.json`` holds ``"release": true``. No item is open, so signoff/pending is gone, and the own checks of r21
 passed on the same build.
 
 ``make final`` in fresh clones of release 1.1 (``2b8853a``) and release 1.0 (``830f029``), each with an empty build
