@@ -80,9 +80,10 @@ The scan chains change clock-gate branch 1,392 times, one more than the 1,391 th
 chain ends on a flop moved out of its branch so that it ends on no register that samples an input port. 328 buffers
 stand on hops between branches, 15 on hops within one. The 1,057 buffers on input ports follow from the minimum
 input delay of 0 ps on every port, counted from the mean clock arrival at the registers (doc/integration.rst, Clock:
-the port budgets), which this release leaves unchanged. They rose from 887, while the 724 registers that take an
-input port are clocked on average 3.5 ps after the mean at FF on the tree builder's estimate, against 4.3 ps in
-release 1.1. The cause of the rise was not found. Each class keeps its own margin after
+the port budgets), which this release leaves unchanged. They rose from 887. On the tree builder's estimate, 491 of
+the 724 registers that take an input port are clocked after the mean arrival at SS, on average 2.4 ps after it,
+against 365 and 1.7 ps in release 1.1, while at FF they come 3.5 ps after it against 4.3 ps. The rise thus goes with
+the SS corner, where more port registers now sit after the mean, but it was not traced path by path. Each class keeps its own margin after
 repair: ports, SRAM pins and chain heads 12 ps, paths between flops and into gate enables 6 ps, scan hops 4 ps. The
 sign-off's worst hold is +18.1, +11.5 and +4.8 ps at SS, TT and FF in both modes.
 
