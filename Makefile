@@ -39,7 +39,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: cts route gds final layout-picture signoff slack clock-report clock-spread vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
-.PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest
+.PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest spare-check spare-check-selftest
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
@@ -336,7 +336,7 @@ bench-selftest:
 # sign-off: the whole run, and the timing groups alone between layouts. Both read the files that the
 # configuration names under build/, so they judge the default build folder
 # the sign-off command, then the project's own checks of what it does not measure; both always run
-OWN_CHECKS = check-floorplan scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check
+OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check
 
 own-checks: $(OWN_CHECKS)
 
@@ -372,6 +372,33 @@ check-floorplan-selftest: $(PLACED).def
 	grep '^FAIL outline' $(BUILD)/selftest/outline.log
 	@echo "the floorplan check failed on a die taller than the frozen outline, as it must"
 
+# spare groups: content, ties, reach over the rows and share of the area, and each spare where detailed placement
+# fixed it
+SPARE_CHECK = python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(PLACED).def
+SPARE_SELFTEST_DIR = $(BUILD)/selftest/spares
+
+spare-check: $(FINAL).def $(PLACED).def
+	@mkdir -p $(REPORT_DIR)
+	$(SPARE_CHECK) --def $(FINAL).def --report $(REPORT_DIR)/spares.txt $(CELL_LEFS) $(MACRO_LEFS)
+
+# a copy of the final layout with one spare resized, one moved a site and one input taken off its tie, each of
+# which must fail
+spare-check-selftest: $(FINAL).def $(PLACED).def
+	rm -rf $(SPARE_SELFTEST_DIR)
+	mkdir -p $(SPARE_SELFTEST_DIR)
+	sed 's/^\( *- spare_g05_nand2 \)NAND2x1_/\1NAND2x2_/' $(FINAL).def > $(SPARE_SELFTEST_DIR)/resized.def
+	awk '$$2 == "spare_g05_inv0" && $$5 == "FIXED" { $$7 += 54 } 1' $(FINAL).def > $(SPARE_SELFTEST_DIR)/moved.def
+	sed 's/ ( spare_g05_xor2 A )//' $(FINAL).def > $(SPARE_SELFTEST_DIR)/floating.def
+	@for case in 'resized:spare_g05_nand2: NAND2x2_ASAP7_75t_L, not NAND2x1' 'moved:spare_g05_inv0: INVx2' \
+	    'floating:spare_g05_xor2/A: input floats'; do \
+	    name=$${case%%:*}; log=$(SPARE_SELFTEST_DIR)/$$name.log; \
+	    test $$(diff $(FINAL).def $(SPARE_SELFTEST_DIR)/$$name.def | grep -c '^>') = 1 || { echo "$$name: not one line changed"; exit 1; }; \
+	    if $(SPARE_CHECK) --def $(SPARE_SELFTEST_DIR)/$$name.def $(CELL_LEFS) $(MACRO_LEFS) > $$log 2>&1; then \
+	        echo "the spare check passed the $$name layout"; exit 1; fi; \
+	    grep "^FAIL $${case#*:}" $$log || { cat $$log; exit 1; }; \
+	done
+	@echo "the spare check failed on the resized, moved and floating spares, as it must"
+
 # scan shift through every chain of the final netlist, with cell models written from the Liberty files
 SCAN_DIR = $(BUILD)/scan
 SCAN_NETLIST = $(SCAN_DIR)/$(TOP)_final.v
@@ -390,7 +417,7 @@ $(SCAN_CELLS): $(SCAN_NETLIST) scripts/liberty_models.py $(SCAN_MACROS) | $(LIB_
 # $(1) netlist, $(2) folder: the chains traced from the netlist, then the shift; the run's exit status is kept
 define scan_shift
 	@mkdir -p $(2)
-	python3 scripts/scan_chains.py --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
+	python3 scripts/scan_chains.py --spares 'spare_*' --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
 	    || { cat $(2)/scan_sim.log; exit 1; }
 	$(call SIM_RUN,scan_shift_tb,$(2),tests/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_MACROS) $(1)) >> $(2)/scan_sim.log 2>&1; \
 	    echo $$? > $(2)/scan_sim.exit

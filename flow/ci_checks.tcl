@@ -14,7 +14,15 @@ if {$::env(MODE) ne "func"} {
     puts "CI PASS $::env(MODE)"
     exit
 }
+# the spare flops hold their clock tied off, and are the only unclocked registers allowed
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+set spare_pins [regexp -all -line "^  [string map {* {[0-9a-z_]*}} $spare_pattern]/CLK\$" $text]
+set spare_flops [llength [get_cells -quiet $spare_pattern -filter is_sequential]]
+if {$spare_pins == $spare_flops} {
+    regsub -all -line "^  [string map {* {[0-9a-z_]*}} $spare_pattern]/CLK\n?" $text {} text
+    regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\.\n?" $text {} text
+    puts "$spare_flops spare flops left unclocked"
+}
 set text [string trim $text]
 if {$text ne ""} {
     lappend failures "check_setup reports:\n$text"

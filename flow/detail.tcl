@@ -3,7 +3,12 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
+# spare groups take their sites with the design's cells, and stay there from now on
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -124,6 +124,36 @@ set scan_swap {
 }
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
+# spare cells: one group at each point of a lattice over the core, moved into the rows where the point falls on a
+# macro, then more groups where a row point is still further than spare_reach from every group. Inputs sit on the
+# group's tie cells and outputs stay open. ASAP7 has no two-way select, so the AO22 with an inverter of the group
+# takes that place
+set spare_columns 12
+set spare_pattern spare_*
+set spare_rows 5
+set spare_reach 17.0
+set spare_limit 20.0
+set spare_area_low_pct 1.0
+set spare_area_high_pct 2.0
+set spare_group {
+    flop0 SDFHx1_ASAP7_75t_L    {CLK lo D lo SI lo SE lo}
+    flop1 SDFHx1_ASAP7_75t_L    {CLK lo D lo SI lo SE lo}
+    tielo TIELOx1_ASAP7_75t_L   {}
+    tiehi TIEHIx1_ASAP7_75t_L   {}
+    inv0  INVx2_ASAP7_75t_L     {A lo}
+    inv1  INVx2_ASAP7_75t_L     {A lo}
+    buf0  BUFx2_ASAP7_75t_L     {A lo}
+    buf1  BUFx2_ASAP7_75t_L     {A lo}
+    nand2 NAND2x1_ASAP7_75t_L   {A hi B hi}
+    nor2  NOR2x1_ASAP7_75t_L    {A hi B hi}
+    aoi21 AOI21x1_ASAP7_75t_L   {A1 hi A2 hi B hi}
+    oai21 OAI21x1_ASAP7_75t_L   {A1 hi A2 hi B hi}
+    xor2  XOR2x1_ASAP7_75t_L    {A lo B lo}
+    ao22  AO22x1_ASAP7_75t_L    {A1 hi A2 hi B1 hi B2 hi}
+}
+# the flops and tie cells take the first row of a group, the gates the second
+set spare_first_row {flop0 flop1 tielo tiehi}
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5

@@ -203,11 +203,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend lengths $length
 }
+# spare flops hold their scan enable off and join no chain
 set flops 0
-foreach inst $cells { if {[string match SDF* [[$inst getMaster] getName]]} { incr flops } }
+set spare_flops 0
+foreach inst $cells {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_pattern [$inst getName]]} { incr spare_flops } else { incr flops }
+}
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 verdict scan_chains [expr {[llength $broken] == 0 && [llength $lengths] == $scan_chains && $spread >= 0 && $spread <= 1 && [dict size $visited] == $flops && $flops > 0}] \
-    "[llength $lengths] chains of [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops, [dict size $visited] of $flops scan flops[expr {[llength $broken] ? "; [lrange $broken 0 3]" : ""}]"
+    "[llength $lengths] chains of [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops, [dict size $visited] of $flops scan flops, $spare_flops spares apart[expr {[llength $broken] ? "; [lrange $broken 0 3]" : ""}]"
 
 # routing layers: signals on M2 to M7 in the settings, and no signal shape above M7
 set tech [$block getTech]

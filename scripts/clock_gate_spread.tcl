@@ -74,7 +74,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
     lassign [centre [$inst getBBox]] x y
     lappend sinks [list $name [gate_of [$iterm getNet]] $x $y [arrival $name]]
 }

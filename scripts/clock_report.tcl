@@ -59,8 +59,12 @@ foreach inst [$block getInsts] {
     }
     lappend macros [get_full_name [get_cells -of_objects $pin]]
 }
+# spare flops have their clock tied off
+set spare_flops 0
 set registers [lmap pin [all_registers -clock_pins -edge_triggered] {
-    expr {[get_full_name [get_cells -of_objects $pin]] in $macros ? [continue] : $pin}
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match $spare_pattern $cell]} { incr spare_flops; continue }
+    expr {$cell in $macros ? [continue] : $pin}
 }]
 set data_inputs [lmap port [all_inputs] {
     expr {[get_name $port] in {clk scan_en} ? [continue] : $port}
@@ -100,7 +104,7 @@ foreach pin [concat $registers $macro_pins] {
     }
     lappend depths $depth
 }
-puts "[llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, $gates clock gates and $clones copies of them"
+puts "[llength $registers] register clock pins, $spare_flops spare flops left out, [llength $macro_pins] SRAM clock pins, $gates clock gates and $clones copies of them"
 puts "tree depth in cells from clk to a sink: [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths]"
 puts "[llength $port_registers] port registers"
 

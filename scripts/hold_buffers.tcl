@@ -200,7 +200,7 @@ set chain_branches {}
 set heads {}
 set predecessor {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
     set source [scan_source $inst]
     if {[string match scan_in* $source]} {
         dict set heads [$inst getName] $source
@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
     incr flops
 }
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
     set current $inst
     while {[dict exists $predecessor [$current getName]]} { set current [dict get $predecessor [$current getName]] }
     dict set chain_branches [dict get $heads [$current getName]] [clock_gate $inst] 1

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -128,6 +129,7 @@ def main():
     parser = argparse.ArgumentParser(description='scan chains of a netlist, traced from scan_out back to scan_in')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--output', required=True, help='SystemVerilog include with the chain table')
+    parser.add_argument('--spares', help='pattern of spare flops, which hold their scan enable off and join no chain')
     parser.add_argument('liberty', nargs='+')
     arguments = parser.parse_args()
 
@@ -147,6 +149,8 @@ def main():
 
     count = ports['scan_out'][1]
     flops = {name for name, (cell, _) in instances.items() if cell in scan_cells}
+    spares = {name for name in flops if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)}
+    flops -= spares
     chained = {}
     lengths = []
     inverts = []
@@ -215,7 +219,8 @@ def main():
         print(f'FAIL {len(unchained)} scan flops on no chain, such as {unchained[0]}')
     if shared:
         print(f'FAIL {len(shared)} scan flops on more than one chain, such as {shared[0]}')
-    print(f'{len(flops)} scan flops, {len(chained)} on chains, chains of {min(lengths)} to {max(lengths)}')
+    print(f'{len(flops)} scan flops, {len(chained)} on chains, chains of {min(lengths)} to {max(lengths)}, '
+          f'{len(spares)} spare flops left out')
 
     if unchained or shared:
         traced = [False] * count

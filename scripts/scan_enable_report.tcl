@@ -36,7 +36,7 @@ set enable_pins {}
 set gate_pins 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(SDF|ICG)} $master]} continue
+    if {![regexp {^(SDF|ICG)} $master] || [string match $spare_pattern [$inst getName]]} continue
     set iterm [$inst findITerm SE]
     if {$iterm eq "NULL"} continue
     dict set enable_pins "[string map {\\ {}} [$inst getName]]/SE" 1

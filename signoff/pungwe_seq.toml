@@ -1,10 +1,14 @@
 include = "signoff/pungwe_seq.limits.toml"
 design = "design.json"
 
+# the build folder whose layout is judged; an ECO or a trial gives its own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/pungwe_seq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/pungwe_seq.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
