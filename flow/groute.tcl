@@ -50,6 +50,13 @@ foreach {bus layers pattern} $bus_layers {
     if {![llength $long]} { error "bus $bus: no net of $pattern spans $bus_long_net um" }
     lappend bus_routing $bus $layers $long
 }
+# clock nets under the spacing rule keep to the clock layers. Left to the signal layers, the trunk between the
+# cracker's predicate clock gates ran on M2 beside a pair of M5 straps, where its double spacing took the last track
+set trunks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} { lappend trunks [$net getName] }
+}
+if {[llength $trunks]} { lappend bus_routing trunks $min_clock_layer-$max_routing_layer $trunks }
 source $::env(BUS_ROUTING)
 
 file delete $report_dir/congestion.rpt
