@@ -379,7 +379,8 @@ SPARE_SELFTEST_DIR = $(BUILD)/selftest/spares
 
 spare-check: $(FINAL).def $(PLACED).def
 	@mkdir -p $(REPORT_DIR)
-	$(SPARE_CHECK) --def $(FINAL).def --report $(REPORT_DIR)/spares.txt $(CELL_LEFS) $(MACRO_LEFS)
+	$(SPARE_CHECK) --def $(FINAL).def --report $(REPORT_DIR)/spares.txt --groups $(REPORT_DIR)/spare_groups.csv \
+	    $(CELL_LEFS) $(MACRO_LEFS)
 
 # a copy of the final layout with one spare resized, one moved a site and one input taken off its tie, each of
 # which must fail
