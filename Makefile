@@ -601,3 +601,116 @@ model:
 	bash model/murphi/run.sh $(BUILD)/model
 
 FORCE:
+
+# metal-only ECO: the edits of a change file applied to a routed layout, whose changed nets alone are routed again
+# with every other wire held. ECO_BASE holds the layout's final.def and final.gds, and ECO_OUT gets the new DEF, GDS,
+# database and netlist, the reports and the sign-off runs
+.PHONY: eco-metal eco-layout eco-check eco-signoff eco-check-selftest
+
+ECO_BASE ?= $(FLOW_DIR)
+ECO_OUT ?= $(BUILD)/eco
+ECO_WORK = $(ECO_OUT)/work
+ECO_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+ECO_SPLICE = python3 scripts/eco_splice.py
+ECO_BASE_CHECK = $(PYTHON_EXE) scripts/eco_base_check.py --layer-map $(ECO_LAYER_MAP) --threads $(THREADS)
+
+eco-metal:
+	$(MAKE) eco-layout
+	$(MAKE) eco-check
+	$(MAKE) eco-signoff
+
+eco-layout: | $(LIB_FILES)
+	test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no change file"; exit 1; }
+	test -f $(ECO_CHANGES) && test -f $(ECO_BASE)/final.def && test -f $(ECO_BASE)/final.gds
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_WORK)
+	cp $(ECO_CHANGES) $(ECO_OUT)/changes.txt
+	@date +%s > $(ECO_WORK)/start
+	INPUT_DEF=$(ECO_BASE)/final.def ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) $(PNR) flow/eco_metal.tcl \
+	    > $(ECO_OUT)/eco_metal.log 2>&1 || { grep -v '^\[INFO ODB' $(ECO_OUT)/eco_metal.log | tail -30; exit 1; }
+	@date +%s > $(ECO_WORK)/routed
+	$(ECO_SPLICE) splice --base $(ECO_BASE)/final.def --routed $(ECO_WORK)/routed.def --changed $(ECO_WORK)/changed_nets.txt \
+	    --output $(ECO_OUT)/final.def
+	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_GDS=$(ECO_OUT)/final.gds $(GDS_MERGE) flow/gds.py > $(ECO_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
+	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_DB=$(ECO_OUT)/final.odb $(PNR) flow/eco_database.tcl > $(ECO_OUT)/database.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/database.log; exit 1; }
+	INPUT_DB=$(ECO_OUT)/final.odb SDC_FILE=$(FUNC_SDC) OUTPUT_NETLIST=$(ECO_OUT)/$(TOP).v $(PNR) scripts/final_netlist.tcl \
+	    > $(ECO_OUT)/netlist.log 2>&1 || { tail -20 $(ECO_OUT)/netlist.log; exit 1; }
+	@date +%s > $(ECO_WORK)/written
+	$(ECO_SPLICE) compare --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --changed $(ECO_WORK)/changed_nets.txt \
+	    --tech-lef $(TECH_LEF) --report $(ECO_OUT)/eco_report.txt
+	@start=$$(cat $(ECO_WORK)/start); \
+	echo "run time: $$(( $$(cat $(ECO_WORK)/routed) - start )) s to route, $$(( $$(cat $(ECO_WORK)/written) - start )) s with the DEF, GDS and netlist" \
+	    | tee -a $(ECO_OUT)/eco_report.txt
+
+# the base layers of both GDS files by XOR, and every instance's cell, place and orientation in both DEF files
+eco-check:
+	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_OUT)/final.gds \
+	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_OUT)/final.def | tee $(ECO_OUT)/base_check.txt
+	@tail -n 1 $(ECO_OUT)/base_check.txt | grep -q '^base layers and instances: PASS'
+
+# the whole sign-off on the changed layout, with its own frozen check against the base: the same cells in the same
+# places and the same base layers. ECO_SYNTH is the base layout's synthesized netlist
+ECO_SYNTH ?= $(SYNTH_DIR)
+
+eco-signoff:
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -D synth=$(ECO_SYNTH) \
+	    --out $(ECO_OUT)/signoff -j $(THREADS)
+
+# the base against itself must pass; a copy of its DEF with one cell resized, a copy of its GDS with one gate
+# shape moved, and a GDS that is not there must each fail
+ECO_SELFTEST_DIR = $(BUILD)/selftest/eco_check
+
+eco-check-selftest:
+	rm -rf $(ECO_SELFTEST_DIR)
+	mkdir -p $(ECO_SELFTEST_DIR)
+	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_BASE)/final.gds \
+	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/same.txt \
+	    || { cat $(ECO_SELFTEST_DIR)/same.txt; exit 1; }
+	tail -n 1 $(ECO_SELFTEST_DIR)/same.txt
+	sed '0,/^    - \(\S*\) BUFx2_ASAP7_75t_L /s//    - \1 BUFx3_ASAP7_75t_L /' $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/resized.def
+	diff $(ECO_BASE)/final.def $(ECO_SELFTEST_DIR)/resized.def | grep -c '^[<>]' | grep -qx 2
+	$(PYTHON_EXE) tests/eco/move_shape.py --input $(ECO_BASE)/final.gds --output $(ECO_SELFTEST_DIR)/moved.gds --layer 7/0
+	@for case in 'resized:differ in cell' 'moved:Gate drawing (7/0)' 'missing:cannot compare'; do \
+	    name=$${case%%:*}; gds=$(ECO_BASE)/final.gds; def=$(ECO_BASE)/final.def; \
+	    case $$name in \
+	        resized) def=$(ECO_SELFTEST_DIR)/resized.def ;; \
+	        moved) gds=$(ECO_SELFTEST_DIR)/moved.gds ;; \
+	        missing) gds=$(ECO_SELFTEST_DIR)/absent.gds ;; \
+	    esac; \
+	    if $(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $$gds --base-def $(ECO_BASE)/final.def \
+	        --eco-def $$def > $(ECO_SELFTEST_DIR)/$$name.txt 2>&1; then \
+	        cat $(ECO_SELFTEST_DIR)/$$name.txt; echo "the base-layer check passed the $$name copy"; exit 1; fi; \
+	    grep -F "$${case#*:}" $(ECO_SELFTEST_DIR)/$$name.txt | grep '^FAIL' || { cat $(ECO_SELFTEST_DIR)/$$name.txt; exit 1; }; \
+	    tail -n 1 $(ECO_SELFTEST_DIR)/$$name.txt; \
+	done
+	@echo "the base-layer check failed on the resized cell, the moved shape and the missing GDS, as it must"
+
+# trial: live gates near spare groups, one in each part of the core, on paths with this much slack at least, each
+# taken over by the spare of its function in the nearest group. The pick writes the change file and the pins to follow
+ECO_PICK_DIR ?= $(BUILD)/eco_pick
+ECO_TRIAL = ECO_SETUP_FLOOR=50 ECO_HOLD_FLOOR=20 ECO_REACH=12 ECO_PARTS=4 SDC_FILE=$(FUNC_SDC)
+
+.PHONY: eco-pick eco-slack
+
+eco-pick: $(FAST_LIB_FILES) | $(LIB_FILES)
+	@mkdir -p $(ECO_PICK_DIR)
+	INPUT_DB=$(ECO_BASE)/final.odb ECO_CHANGES_OUT=$(ECO_PICK_DIR)/changes.txt ECO_PINS_OUT=$(ECO_PICK_DIR)/pins.txt \
+	    $(ECO_TRIAL) $(PNR) scripts/eco_spare_paths.tcl > $(ECO_PICK_DIR)/pick.log 2>&1 \
+	    || { tail -n 20 $(ECO_PICK_DIR)/pick.log; exit 1; }
+	grep '^candidates\|^chosen' $(ECO_PICK_DIR)/pick.log
+	cat $(ECO_PICK_DIR)/changes.txt
+
+# setup at SS and hold at FF through each gate's output in the base and through its spare's after the ECO, in
+# both modes
+eco-slack: $(FAST_LIB_FILES) | $(LIB_FILES)
+	@for mode in func shift; do \
+	    for side in 0:before:$(ECO_BASE) 1:after:$(ECO_OUT); do \
+	        column=$${side%%:*}; rest=$${side#*:}; name=$${rest%%:*}; log=$(ECO_OUT)/slack_$${mode}_$$name.log; \
+	        INPUT_DB=$${rest#*:}/final.odb ECO_PINS=$(ECO_PICK_DIR)/pins.txt ECO_PIN_COLUMN=$$column \
+	            SDC_FILE=constraints/$(TOP)_$$mode.sdc $(PNR) scripts/eco_spare_paths.tcl > $$log 2>&1 \
+	            || { tail -n 20 $$log; exit 1; }; \
+	        echo "$$mode, $$name:"; sed -n '/^pin /,$$p' $$log; \
+	    done; \
+	done

@@ -1,14 +1,15 @@
 include = "signoff/pungwe_seq.limits.toml"
 design = "design.json"
 
-# the build folder whose layout is judged; an ECO or a trial gives its own with -D build=FOLDER
+# the folders of the synthesized netlist and of the layout judged; a trial or an ECO gives its own with -D
 [vars]
-build = "build"
+synth = "build/synth"
+layout = "build/flow"
 
 [files]
-synth = "$build/synth/pungwe_seq.v"
-def = "$build/flow/final.def"
-gds = "$build/flow/final.gds"
+synth = "$synth/pungwe_seq.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
