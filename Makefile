@@ -168,26 +168,32 @@ vt-share: | $(LIB_FILES)
 	INPUT_DB=$(REPORT_DB) $(PNR) scripts/vt_share.tcl
 
 # static drop of each rail at the typical corner with every macro port clocked in every cycle, the standard cells
-# taking their power from a sign-off run's table; MACRO_POWER=workload gives the macros the table's power instead
+# taking their power from a sign-off run's table; MACRO_POWER=workload gives the macros the table's power instead.
+# It runs in OpenROAD on the DEF, as the sign-off's drop check does. The router's own grid analysis gives each supply
+# stripe of a macro an even share of its current and reports the worst stripe, which read the macros of the r20
+# workload 1.65 (VDD) and 1.98 (VSS) times as high
 INSTANCE_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 LIMITS_FILE = signoff/$(TOP).limits.toml
 MACRO_POWER ?= bound
+REPORT_DEF ?= $(FINAL).def
+RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 
-# $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension
-ir_run = rm -f $(4).txt && INPUT_DB=$(REPORT_DB) SDC_FILE=$(FUNC_SDC) INSTANCE_POWER=$(1) LIMITS_FILE=$(2) MACRO_POWER=$(3) \
-    VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt $(PNR) scripts/ir_bound.tcl > $(4).log 2>&1
+# $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension, $(5) wire values if not RC_FILE
+ir_run = rm -f $(4).txt && INPUT_DEF=$(REPORT_DEF) SDC_FILE=$(FUNC_SDC) RC_FILE=$(or $(5),$(RC_FILE)) INSTANCE_POWER=$(1) \
+    LIMITS_FILE=$(2) MACRO_POWER=$(3) VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt \
+    $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/ir_bound.tcl > $(4).log 2>&1
 
 ir-bound: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
 	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(REPORT_DIR)/ir_$(MACRO_POWER)) || status=1; \
-	sed -n '/^database:/,/^power:/p;/^macro internal/p' $(REPORT_DIR)/ir_$(MACRO_POWER).log; \
+	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(REPORT_DIR)/ir_$(MACRO_POWER).log; \
 	if test -f $(REPORT_DIR)/ir_$(MACRO_POWER).txt; then cat $(REPORT_DIR)/ir_$(MACRO_POWER).txt; \
 	else tail -n 20 $(REPORT_DIR)/ir_$(MACRO_POWER).log; fi; \
 	exit $$status
 
 # the workload's power must pass; with ten times the limits' share for each macro, with one macro missing from the
-# table and with a line of it cut short, the check must fail
+# table, with a line of it cut short and with no resistance for the M4 to M5 cuts, the check must fail
 IR_SELFTEST_DIR = $(BUILD)/selftest/ir_bound
 
 ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
@@ -202,6 +208,8 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	test $$(( $$(wc -l < $(INSTANCE_POWER)) - $$(wc -l < $(IR_SELFTEST_DIR)/missing.tsv) )) = 1
 	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { NF = 5 } 1' $(INSTANCE_POWER) > $(IR_SELFTEST_DIR)/short.tsv
 	diff $(INSTANCE_POWER) $(IR_SELFTEST_DIR)/short.tsv | grep -c '^[<>]' | grep -qx 2
+	grep -v '^set_layer_rc -via V4 ' $(RC_FILE) > $(IR_SELFTEST_DIR)/no_v4.tcl
+	test $$(( $$(wc -l < $(RC_FILE)) - $$(wc -l < $(IR_SELFTEST_DIR)/no_v4.tcl) )) = 1
 	if $(call ir_run,$(INSTANCE_POWER),$(IR_SELFTEST_DIR)/heavy.limits.toml,workload,$(IR_SELFTEST_DIR)/heavy); then \
 	    echo "the drop check passed the workload with 12 mW added for each macro"; exit 1; fi
 	grep '^FAIL' $(IR_SELFTEST_DIR)/heavy.txt
@@ -213,7 +221,11 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	    test ! -f $(IR_SELFTEST_DIR)/$$name.txt; \
 	    grep "$${case#*:}" $(IR_SELFTEST_DIR)/$$name.log || { tail -n 20 $(IR_SELFTEST_DIR)/$$name.log; exit 1; }; \
 	done
-	@echo "the drop check failed on the heavy macros and on both bad tables, as it must"
+	@if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_SELFTEST_DIR)/no_v4,$(IR_SELFTEST_DIR)/no_v4.tcl); then \
+	    echo "the drop check passed with no resistance for V4"; exit 1; fi
+	test ! -f $(IR_SELFTEST_DIR)/no_v4.txt
+	grep 'no resistance for V4' $(IR_SELFTEST_DIR)/no_v4.log || { tail -n 20 $(IR_SELFTEST_DIR)/no_v4.log; exit 1; }
+	@echo "the drop check failed on the heavy macros, on both bad tables and without a cut resistance, as it must"
 
 # each cross-block bus stage by stage, on the final layout's extracted wires at SS
 bus-plan: | $(LIB_FILES)

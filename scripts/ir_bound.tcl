@@ -1,22 +1,25 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set inputs [list $::env(INPUT_DB) $::env(SDC_FILE) $::env(INSTANCE_POWER) $::env(LIMITS_FILE) {*}$::env(TYPICAL_LIB_FILES)]
+set rc_file $::env(RC_FILE)
+set inputs [list $::env(INPUT_DEF) $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) $::env(SDC_FILE) $rc_file \
+    $::env(INSTANCE_POWER) $::env(LIMITS_FILE) {*}$::env(TYPICAL_LIB_FILES)]
 foreach path $inputs {
     if {![file isfile $path]} { error "missing input $path" }
 }
 set macro_power $::env(MACRO_POWER)
 if {$macro_power ni {bound workload}} { error "MACRO_POWER is bound or workload, not $macro_power" }
 
-# typical corner
-foreach library $::env(TYPICAL_LIB_FILES) {
-    read_liberty $library
+# Liberty and the constraints are read as text and never loaded. With a Liberty file loaded the grid analysis gives
+# other drops for the same grid, resistances and power: on the r20 workload 20.9 mV with the constraints too and
+# 1.10 V without them, against 6.33 mV
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
 }
-read_db $::env(INPUT_DB)
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
+read_def $::env(INPUT_DEF)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set microns [$block getDbUnitsPerMicron]
 
 # the group that opens at the first brace after index start
 proc group_text {text start} {
@@ -43,6 +46,43 @@ foreach library $::env(TYPICAL_LIB_FILES) {
 }
 if {[llength [lsort -unique -real $supply]] != 1} { error "typical libraries differ in voltage: [lsort -unique -real $supply]" }
 set supply [lindex $supply 0]
+
+# time and resistance units of the first library, in which the constraints and the kit's wire values are given
+set handle [open [lindex $::env(TYPICAL_LIB_FILES) 0]]
+set head [read $handle 20000]
+close $handle
+if {![regexp {\mtime_unit\s*:\s*"1(ps|ns)"} $head -> time_unit]} { error "no time_unit in [lindex $::env(TYPICAL_LIB_FILES) 0]" }
+if {![regexp {\mpulling_resistance_unit\s*:\s*"1(ohm|kohm)"} $head -> resistance_unit]} {
+    error "no pulling_resistance_unit in [lindex $::env(TYPICAL_LIB_FILES) 0]"
+}
+set time_scale [expr {$time_unit eq "ps" ? 1e-12 : 1e-9}]
+set ohms_scale [expr {$resistance_unit eq "kohm" ? 1e3 : 1.0}]
+
+# sheet resistance of each layer and resistance of each cut: the kit's values per micron of a minimum-width wire,
+# and the flow's for M8 and M9, which the kit leaves out
+set wire_resistance [dict create M8 $m8_resistance M9 $m9_resistance]
+set via_resistance [dict create]
+set handle [open $rc_file]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+        dict set wire_resistance $layer $value
+    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+        dict set via_resistance $layer $value
+    }
+}
+close $handle
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING" && [dict exists $wire_resistance $name]} {
+        $layer setResistance [expr {[dict get $wire_resistance $name] * $ohms_scale * [$layer getWidth] / $microns}]
+    } elseif {[$layer getType] eq "CUT" && [dict exists $via_resistance $name]} {
+        $layer setResistance [expr {[dict get $via_resistance $name] * $ohms_scale}]
+    }
+}
+foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || !([$layer getResistance] > 0.0)} { error "no resistance for $name" }
+}
 
 # energy of one cycle on the macro clock pins, the largest rising and falling entries of their Liberty tables
 set macro_library {}
@@ -81,7 +121,13 @@ foreach name $macro_clock_pins {
 }
 
 # every port clocked in every cycle of the functional clock
-set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+set handle [open $::env(SDC_FILE)]
+set constraints [read $handle]
+close $handle
+if {![regexp -line {^\s*create_clock\s.*-period\s+([0-9.]+)\s.*\[get_ports\s+\{?clk\}?\]} $constraints -> period]} {
+    error "no period of clk in $::env(SDC_FILE)"
+}
+set period [expr {$period * $time_scale}]
 set macro_clock_bound [expr {$cycle_energy / $period}]
 
 # power added for each macro by the limits
@@ -163,7 +209,7 @@ foreach inst [$block getInsts] {
 if {[dict size $table]} {
     error "[dict size $table] entries of $::env(INSTANCE_POWER) name no instance of the database, first [lindex [dict keys $table] 0]"
 }
-if {!$macros} { error "no $macro_master in $::env(INPUT_DB)" }
+if {!$macros} { error "no $macro_master in $::env(INPUT_DEF)" }
 set macro_limit_power [expr {$macros * $limit_power}]
 set total_power [expr {$cell_power + $macro_clock_power + $macro_other_power + $macro_limit_power}]
 set current [expr {$total_power / $supply}]
@@ -204,7 +250,7 @@ foreach net_name $nets {
     dict set strap_count $net_name $straps
 }
 
-puts "database: $::env(INPUT_DB)"
+puts "layout: $::env(INPUT_DEF)"
 puts "instance power: $::env(INSTANCE_POWER)"
 puts "macro power: $macro_power"
 puts [format "supply %.3f V, clock period %.3f ns" $supply [expr {$period * 1e9}]]
@@ -232,7 +278,7 @@ set failed 0
 foreach net_name $nets {
     set voltage_file [file join $voltage_dir $net_name.voltage.csv]
     file delete $voltage_file
-    with_output_to_variable report { analyze_power_grid -net $net_name -voltage_file $voltage_file }
+    tee -quiet -variable report [list analyze_power_grid -net $net_name -voltage_file $voltage_file]
     puts $report
     if {![regexp {Total power\s*:\s*([0-9.eE+-]+)} $report -> analyzed_power]} { error "no total power in the analysis of $net_name" }
     if {abs($analyzed_power - $total_power) > 0.005 * $total_power} {
