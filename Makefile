@@ -726,3 +726,14 @@ eco-slack: $(FAST_LIB_FILES) | $(LIB_FILES)
 	        echo "$$mode, $$name:"; sed -n '/^pin /,$$p' $$log; \
 	    done; \
 	done
+
+# the sign-off's power and drop checks on the stress bench, which keeps the scoreboard banks of both orientations
+# and the queue banks busy, and the macro ports that its activity clocks in each cycle
+.PHONY: stress-power
+STRESS_DIR = $(BUILD)/signoff/$(TOP)_stress
+
+stress-power:
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_stress.toml --only bench,power,ir --out $(STRESS_DIR) -j $(THREADS) || status=1; \
+	tclsh scripts/macro_ports.tcl $(STRESS_DIR)/activity/activity.tcl || status=1; \
+	exit $$status
