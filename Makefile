@@ -39,7 +39,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: cts route gds final layout-picture signoff slack clock-report clock-spread vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
-.PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest spare-check spare-check-selftest
+.PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest spare-check spare-check-selftest port-hold
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
@@ -302,6 +302,16 @@ hold-buffers: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_2_repair.odb $(FAST_LIB_FILE
 	    sed -n '/^database:/,$$p' $(LOG_DIR)/hold_buffers_$$stage.log | grep -v '^\[' > $(REPORT_DIR)/hold_buffers_$$stage.txt; \
 	    cat $(REPORT_DIR)/hold_buffers_$$stage.txt; \
 	done
+
+# hold on the input ports at the repair stage: per port and endpoint the launch reference, the capture arrival, the
+# hold time and the buffer delay at SS and FF, and the corner that sets the buffer count
+PORT_HOLD_DB ?= $(FLOW_DIR)/4_2_repair.odb
+
+port-hold: $(FAST_LIB_FILES) | $(LIB_FILES)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	INPUT_DB=$(PORT_HOLD_DB) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(REPORT_DIR)/port_hold.txt PORT_REFERENCE=placed \
+	    $(PNR) scripts/port_hold.tcl > $(LOG_DIR)/port_hold.log 2>&1 || { tail -n 20 $(LOG_DIR)/port_hold.log; exit 1; }
+	sed -n '1,40p' $(REPORT_DIR)/port_hold.txt
 
 # cells of a synthesized netlist by unit and cause, with their Liberty area
 ATTRIBUTION_NETLIST ?= $(NETLIST)
