@@ -22,21 +22,24 @@ die = [int(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
 
-# a layer for each kind of cell: logic, registers, clock tree, hold buffers and macros. Fillers, taps and end caps
-# are left out.
+# a layer for each kind of cell: logic, registers, clock tree, hold buffers, macros and spares. Fillers, taps and
+# end caps are left out. A spare group is a few microns wide, so each spare also gets a frame 2 um around it.
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("layout")
-kinds = ["logic", "registers", "clock", "hold", "macros"]
+kinds = ["logic", "registers", "clock", "hold", "macros", "spares"]
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 die_layer = layout.layer(len(kinds) + 1, 0)
+frame_layer = layout.layer(len(kinds) + 2, 0)
 black_boxes = set(os.environ["BLACK_BOX_CELLS"].split())
 counts = dict.fromkeys(kinds, 0)
 for name, master, x, y, orientation in placed:
     lef_class = classes.get(master, [])
     if "SPACER" in lef_class or "WELLTAP" in lef_class or "ENDCAP" in lef_class:
         continue
-    if master in black_boxes or "BLOCK" in lef_class:
+    if name.startswith("spare_"):
+        kind = "spares"
+    elif master in black_boxes or "BLOCK" in lef_class:
         kind = "macros"
     elif name.startswith("clkbuf") or master.startswith("ICG"):
         kind = "clock"
@@ -51,6 +54,8 @@ for name, master, x, y, orientation in placed:
         width, height = height, width
     box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     top.shapes(layers[kind]).insert(box)
+    if kind == "spares":
+        top.shapes(frame_layer).insert(box.enlarged(2.0, 2.0))
     counts[kind] += 1
 top.shapes(die_layer).insert(db.DBox(*die))
 print(", ".join(f"{counts[kind]} {kind}" for kind in kinds))
@@ -64,12 +69,14 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.clear_layers()
 for source, fill, frame, dither in (
-    ("6/0", 0xffffff, 0x000000, 1),
+    ("7/0", 0xffffff, 0x000000, 1),
     ("1/0", 0x9aa88c, 0x9aa88c, 0),
     ("2/0", 0xd08a2e, 0xd08a2e, 0),
     ("4/0", 0x8a5cc2, 0x8a5cc2, 0),
     ("3/0", 0xc8102e, 0xc8102e, 0),
     ("5/0", 0x2f5fa8, 0x10305f, 0),
+    ("8/0", 0x00a651, 0x00a651, 1),
+    ("6/0", 0x00a651, 0x00a651, 0),
 ):
     properties = lay.LayerPropertiesNode()
     properties.source = source + "@1"
