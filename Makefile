@@ -508,6 +508,32 @@ xcheck-selftest:
 	grep -x 'unknown control outputs at [1-9][0-9]* edges.*' $(XCHECK_SELFTEST_DIR)/reset_x.log
 	@echo "the reset check failed on a valid flop left unreset, as it must"
 
+# the stress bench on the RTL, and on a copy of the RTL with one bit of the first report lane inverted, where it
+# must fail
+STRESS_BENCH = tb/stress/pungwe_seq_stress_tb.sv $(XCHECK_MODELS)
+STRESS_SELFTEST_DIR = $(BUILD)/selftest/stress
+# the RTL's assertions are disabled by the internal reset, which is unknown at the first edge, so the simulator's
+# four states fail them there once; a failure at any later edge fails the run
+STRESS_FIRST_EDGE_PS = 588
+
+stress-bench-selftest:
+	rm -rf $(STRESS_SELFTEST_DIR)
+	mkdir -p $(STRESS_SELFTEST_DIR)/rtl
+	-$(call SIM_RUN,pungwe_seq_stress_tb,,$(STRESS_BENCH) $(RTL_FILES)) +test=stress > $(STRESS_SELFTEST_DIR)/clean.log 2>&1
+	tail -n 1 $(STRESS_SELFTEST_DIR)/clean.log | grep -x 'BENCH PASS'
+	awk '/^ERROR/ { error = 1; next } error && /Time:/ { if ($$2 != $(STRESS_FIRST_EDGE_PS)) late++; error = 0 } \
+	    END { exit late > 0 }' $(STRESS_SELFTEST_DIR)/clean.log
+	cp $(RTL_FILES) $(STRESS_SELFTEST_DIR)/rtl/
+	sed -f tests/cases/report_lane0_bit.sed rtl/seq_report.sv > $(STRESS_SELFTEST_DIR)/rtl/seq_report.sv
+	diff rtl/seq_report.sv $(STRESS_SELFTEST_DIR)/rtl/seq_report.sv | grep -c '^>' | grep -qx 1
+	if $(call SIM_RUN,pungwe_seq_stress_tb,,$(STRESS_BENCH) $(addprefix $(STRESS_SELFTEST_DIR)/,$(RTL_FILES))) +test=stress \
+	    > $(STRESS_SELFTEST_DIR)/lane0.log 2>&1; then \
+	    echo "the stress bench passed a report lane with a bit inverted"; exit 1; fi
+	grep -m 3 '^error at edge .*does not belong to sequence tag' $(STRESS_SELFTEST_DIR)/lane0.log
+	tail -n 2 $(STRESS_SELFTEST_DIR)/lane0.log | grep -x '[1-9][0-9]* errors'
+	tail -n 1 $(STRESS_SELFTEST_DIR)/lane0.log | grep -x 'BENCH FAIL'
+	@echo "the stress bench failed on a report lane with a bit inverted, as it must"
+
 # hand-off views of the final layout: GDS, netlist, abstract LEF, and for each corner its SPEF and a Liberty
 # timing model, each written in a session of its own with only that corner's libraries
 HANDOFF_DIR = $(BUILD)/handoff
@@ -739,7 +765,7 @@ eco-slack: $(FAST_LIB_FILES) | $(LIB_FILES)
 
 # the sign-off's power and drop checks on the stress bench, which keeps the scoreboard banks of both orientations
 # and the queue banks busy, and the macro ports that its activity clocks in each cycle
-.PHONY: stress-power
+.PHONY: stress-power stress-bench-selftest
 STRESS_DIR = $(BUILD)/signoff/$(TOP)_stress
 
 stress-power:

@@ -130,8 +130,10 @@ module pungwe_seq_stress_tb;
     return {seq, 64'(seq) * 64'h9e37_79b9_7f4a_7c15, slice_read(vertical, index % 4, (index / 4) % 16, index % 32)};
   endfunction
 
+  // no edge until the period is read, or the clock would toggle without delay at time 0
   initial begin
     clk = 0;
+    wait (period_ns > 0.0);
     forever begin
       #(period_ns / 2.0) clk = 1;
       #(period_ns / 2.0) clk = 0;
