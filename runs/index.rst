@@ -30,6 +30,10 @@ r19 `r19-release-1-2-trials`_ 12 trials      +46 to +87 0        n/a        0 to
 r20 `r20-release-1-2`_        layout checks  +67.0      0        +4.8 (FF)  0        n/a 10,187
 r21 `r20-release-1-2`_        SIGNOFF PASS   +67.0      0        +4.8 (FF)  0        0   10,187
 r22 `r20-release-1-2`_        release        +67.0       0        +4.8 (FF)  0        0   10,187
+r23 `r23-release-1-3`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0        0   10,290
+r24 `r24-port-hold`_          trial, slack   +36.6      0        +5.7 (FF)  0        0   10,290
+r25 `r25-eco-trial`_          ECO, PASS      +68.9      0        +5.8 (FF)  0        0   10,290
+r26 `r26-supply-bound`_       stress, drop   n/a        n/a      n/a        n/a      n/a n/a
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -47,3 +51,7 @@ r22 `r20-release-1-2`_        release        +67.0       0        +4.8 (FF)  0  
 .. _r18-clock-skew-sources: r18-clock-skew-sources.rst
 .. _r19-release-1-2-trials: r19-release-1-2-trials.rst
 .. _r20-release-1-2: r20-release-1-2.rst
+.. _r23-release-1-3: r23-release-1-3.rst
+.. _r24-port-hold: r24-port-hold.rst
+.. _r25-eco-trial: r25-eco-trial.rst
+.. _r26-supply-bound: r26-supply-bound.rst
