@@ -274,3 +274,53 @@ the figures and checks.
      - less of M2 and M4 is held back in global routing; global routing ends with no overflow and detailed routing with no violations
      - runs/r19-release-1-2-trials.rst, r20
 
+Release 1.3
+-----------
+
+The spare groups, the metal-only ECO stage and the drop at the supply bound were read with the flow scripts, the
+layout of r23 and the trial of r25 against concrete cases: a spare flop on a clock net, a spare taken over whose tie
+net then reaches a design pin, an ECO on a net that the tree builder or repair gave a rule, the incremental router
+moving wires that no edit touched, and the supply with most macro ports clocked. Release 1.2's item R12-1 is settled:
+the estimate of the drop now runs the analysis that the sign-off runs and reads the sign-off's figures within 2% at
+every macro and cell, the sign-off measured a stress run at 2.2% to 2.3%, and the estimate at the bound is 2.27% and
+2.32% (runs/r26-supply-bound.rst). Six findings stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13-1
+     - medium
+     - the router's incremental detailed routing on a routed database moved the wires of 30 nets that no edit touched, 13 of them clock leaves, with no marker
+     - the ECO stage holds every other routed net as fixed special wiring in a session of its own and splices the changed nets' wiring into the base DEF; its report compares every other net's wiring
+     - runs/r25-eco-trial.rst, ``make eco-check``
+   * - R13-2
+     - medium
+     - the ECO stage reads the DEF, which does not hold the per-net layer ranges that keep each bus to its layer pair, so a changed bus net would be routed on any signal layer
+     - none in this release; a change that touches a bus stage must be checked with ``make bus-plan`` on the changed layout
+     - open
+   * - R13-3
+     - low
+     - the drop at the macros depends on how a macro's current enters its supply pins: joined in one node (the sign-off's model) the bound reads 2.27% and 2.32%, with an even current on each supply stripe 3.75% and 4.67% (r20)
+     - none; the sign-off's model is the one signed off, and the M5 strap over each macro, where the even model puts most of its drop, is named for a top that needs the margin
+     - doc/integration.rst (Power)
+   * - R13-4
+     - low
+     - the port budgets' reference register is chosen when the constraints are read, before any wire estimate, and fell 6.1 ps before the mean at FF in r20, which padded every input port
+     - traced; choosing it on the wire estimate (r24) removed nothing on the release 1.3 layout, where the reference lies at the mean, and was not taken
+     - ``make port-hold``, runs/r24-port-hold.rst
+   * - R13-5
+     - low
+     - the 120 spare flops are in no scan chain, so no scan test reaches them, and their clock pins are tied off, so the sign-off's equivalence check does not compare them
+     - none; a fix that uses a spare flop must be simulated with the changed netlist
+     - ``make spare-check``, doc/integration.rst (Spare cells)
+   * - R13-6
+     - low
+     - in the four-state simulator the RTL's assertions fail once at the first edge, in the locked testbench and the stress bench alike, because the internal reset that disables them is still unknown there, and the simulator then ends with a non-zero status although the bench passes
+     - none in this release, whose RTL is that of release 1.2; the stress bench's self-test allows failures at that edge alone, and the sign-off's bench check passes both benches
+     - ``make stress-bench-selftest``, doc/verification.rst (Stress bench)

@@ -7,22 +7,20 @@ has one clock and one supply pair, and is delivered as GDS, a scan-inserted netl
 model for each corner, SPEF for each corner and SDC for each mode. What the block does at its ports is specified in
 doc/interface.rst, and how it is built in doc/plan.rst.
 
-The figures below come from run r20 (runs/r20-release-1-2.rst), the final layout of release 1.2, where a section or
-table names it, and otherwise from run r15 (runs/r12-release-1-1.rst), the final layout of release 1.1. Release 1.2
-changes how the clock tree is built and how hold is repaired (copies of the wide clock gates, a spacing rule on long
-clock trunks, scan chains ordered by clock-gate branch, hold margins by class of end), not the function, the netlist,
-the ports, the outline or the pins, and its abstract LEF is the same file, byte for byte, as that of r15. The
-sections on power, the clock and scan, the hand-off views, the timing model and the open points give the figures
-of r20 and r21. The completion report outputs ``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the
-west edge came with revision 2 of release 1.0.
+The figures below come from run r23 (runs/r23-release-1-3.rst), the final layout of release 1.3 (final DEF sha256
+``4b2317f8``), where a section or table names it, and otherwise from run r15 (runs/r12-release-1-1.rst), the final
+layout of release 1.1. Release 1.3 adds 60 groups of spare cells to the layout (`Spare cells`_) and a metal-only ECO
+stage to the flow. It changes neither the function, the synthesized netlist, the ports, the outline nor the pins, and
+its abstract LEF is the same file, byte for byte, as those of r15 and r20. The sections on power, the clock, the
+spare cells, scan, the hand-off views, the timing model and the open points give the figures of r23. The completion
+report outputs ``in_cpl_valid``, ``in_cpl_data0`` and ``in_cpl_data1`` on the west edge came with revision 2 of
+release 1.0.
 
-The sign-off of r20 ran its size, placement, routing, power, IR drop, slack, constraint, exception, clock and
-electrical checks, which all passed, and the project's own checks ran on the same layout and all passed. Run r21
-rebuilt the same final DEF from a clean checkout of commit ``515f502`` and ran the whole sign-off on it, the testbench
-on the netlists, equivalence, DRC and LVS included: ``SIGNOFF PASS`` with 29 checks passed, and the release run r22 on
-the same checkout passed as well (runs/r20-release-1-2.rst). Figures carried over from release 1.0
-name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst), and those of release 1.1 run r15 or r16
-(runs/r16-release-1-1.rst).
+The sign-off of r23 ran every check on that layout, the testbench on the netlists, equivalence, DRC and LVS
+included: ``SIGNOFF PASS`` with 29 checks passed. The project's own checks ran on the same layout and all passed.
+Figures carried over from release 1.0 name run r08 or r09 (runs/r08-revision-2.rst, runs/r09-release.rst), those of
+release 1.1 run r15 or r16 (runs/r16-release-1-1.rst), and those of release 1.2 run r20 or r21
+(runs/r20-release-1-2.rst).
 
 Outline
 -------
@@ -64,7 +62,7 @@ bit, in bus-bit order, and each pin is snapped to its layer's track. The exact p
 gives the spans on which flow/pins.tcl placed the groups, as its log reports them for the r15 layout, measured from
 the south edge for the west and east groups and from the west edge for the south group. Every pin of the hand-off LEF
 lies within them. Spans, positions and layers are unchanged from release 1.0 (r08), and the hand-off LEF of r15 is
-the same file, byte for byte, as that of r13.
+the same file, byte for byte, as those of r13, r20 and r23.
 
 ================= ======================================== ====== ===== ================ ========= ============
 group             ports                                    edge   pins  span (um)        step (um) each layer
@@ -131,7 +129,7 @@ net     count width (um)   pitch (um)   x of the straps (um)                 y (
                                         265.16 to 266.76
 ======= ===== ============ ============ ==================================== ======================
 
-The grid below them is set in flow/settings.tcl and did not change with revision 2 or release 1.1:
+The grid below them is set in flow/settings.tcl and has not changed since release 1.0:
 
 =========== ============ ============ =====================================================
 layer       width (um)   pitch (um)   role
@@ -156,76 +154,96 @@ the two levels add, and the limit is 3% of the supply (21 mV) on each rail.
 
 With the SRAM port clocks gated, the workload no longer bounds the block's power. The macro's Liberty puts its
 energy on the clock pins alone, 1.345 pJ for each edge, and the workload is mostly outer products, which never read
-the scoreboard banks, while a stream of slice operations in one orientation clocks eight banks in every cycle. The
-supply is therefore judged against the block with every macro port clocked in every cycle (doc/plan.rst, Power grid),
-which release 1.0 was.
+the scoreboard banks, so it clocks few of the 40 macro ports in a cycle. The plan therefore judges the supply against
+the block with every macro port clocked in every cycle (doc/plan.rst, Power grid).
 
-The sign-off measures the drop at the workload's power only. The drop at the bound is the project's own estimate,
-made by ``make ir-bound`` with the router's power-grid analysis on the final layout of release 1.2 (r20). The
-estimate takes the power of every standard cell from the instance power table of the sign-off of r20
-(``power/instances.tsv``, at the workload's activity). Each of the 20 macros gets 4.575 mW on its two clock pins
-(1.345 pJ on both edges of every 1.176 ns cycle, from the Liberty and the functional SDC), its leakage and switching
-power from the same table (2.62 mW for all 20) and the 1.2 mW of the limits. The analysis runs at the typical
-corner with the flow's layer and via resistances, and holds every M9 strap at 0.70 V over its whole length, as the
-sign-off does. ``make ir-bound MACRO_POWER=workload`` gives the macros the table's power instead, which puts the
-estimate beside the sign-off's own figures for the same layout and power.
+That bound lies above what the function can sustain. Each scoreboard orientation has one read and one write in a
+cycle and a slice operation needs two of each, so slice operations that alternate between the orientations clock
+both ports of all 16 scoreboard banks, 32 ports in every cycle. The queue starts at most one read in a cycle, and
+since decode takes one instruction in a cycle, it is written once for each instruction, so its four macros average
+about half of their eight ports. The function therefore allows about 36 clocked ports in a cycle. This ceiling is
+reasoned from the RTL and was not measured.
 
-=========================== ================= ================= ================== ==================
-figure                      workload,         workload,         every port         every port
-                            sign-off of r20   own estimate      clocked, release   clocked, release
-                                                                1.0, sign-off of   1.2, own estimate
-                                                                r08 and r09
-=========================== ================= ================= ================== ==================
-power                       49.74 mW          49.74 mW          138.2 mW           133.64 mW
-macros, with 1.2 mW each    34.22 mW          34.22 mW          118.1 mW           118.12 mW
-standard cells              15.52 mW          15.52 mW          20.1 mW            15.52 mW
-current at 0.70 V           71.1 mA           71.1 mA           197 mA             190.9 mA
-worst static drop, ``VDD``  0.90% (6.33 mV)   1.49% (10.46 mV)  2.30% (16.1 mV)    3.75% (26.26 mV)
-worst static drop, ``VSS``  0.95% (6.62 mV)   1.87% (13.12 mV)  2.36% (16.5 mV)    4.67% (32.68 mV)
-=========================== ================= ================= ================== ==================
+Three figures describe the drop:
 
-Both columns of the estimate are on the r20 layout. The current is the same on both rails.
+* The sign-off at the workload, by its ``ir`` check with signoff/pungwe_seq.toml.
+* The sign-off at a stress run, by ``make stress-power``. It runs the sign-off's ``bench``, ``power`` and ``ir``
+  checks with signoff/pungwe_seq_stress.toml into an output folder of its own, and then counts the clocked macro
+  ports in a cycle from that run's activity (scripts/macro_ports.tcl). The configuration's workload is the stress
+  bench tb/stress/pungwe_seq_stress_tb.sv, in which the cluster offers two slice reads in every cycle for 2,000
+  cycles, slot 0 horizontal and slot 1 vertical, and the array takes every micro-op. The signed-off configuration,
+  the testbench and its model are not changed by it.
+* The project's own estimate at the bound, by ``make ir-bound``.
 
-======= =============================================== ==================================================
-net     place of the worst drop at the bound            place of the worst drop at the workload,
-        (own estimate, x, y in um)                      sign-off of r20 (x, y in um)
-======= =============================================== ==================================================
-``VDD`` vertical scoreboard, segment 5 (152.616, 16.08) queue bank 1, bits 127:64 (72.426, 16.08)
-``VSS`` queue bank 0, bits 127:64 (72.426, 94.416)      queue bank 0, bits 127:64 (72.426, 94.416)
-======= =============================================== ==================================================
+The estimate runs OpenROAD's power-grid analysis, which the sign-off runs, on the final DEF. It takes the power of
+every standard cell from the sign-off's instance power table (``power/instances.tsv``, at the workload's activity).
+Each of the 20 macros gets 4.575 mW on its two clock pins (1.345 pJ on both edges of every 1.176 ns cycle, from the
+Liberty and the functional SDC), its leakage and switching power from the same table (2.62 mW for all 20) and the
+1.2 mW of the limits. The analysis runs at the typical corner with the kit's layer and via resistances (the flow's
+for M8 and M9), and holds every M9 strap at 0.70 V over its whole length, as the sign-off does. ``make ir-bound
+MACRO_POWER=workload`` gives the macros the table's power instead, which puts the estimate beside the sign-off for
+the same layout and power. On r23 it reads 6.78 mV on ``VDD`` and 7.40 mV on ``VSS`` there, against the sign-off's
+6.8 and 7.4 mV.
 
-At the workload, the estimate reads the drops at the macros 1.65 times (``VDD``) and 1.98 times (``VSS``) the
-sign-off's, at the same two queue macros, while on the standard cells the two agree within about 5% (on the release
-1.1 layout, at a clock leaf buffer, the estimate gave 7.19 mV against the sign-off's 6.82 mV). The cause of the
-difference at the macros is not known. At the bound the macros take 118.1 of the 133.6 mW, and both worst drops of
-the estimate lie at macros, so the estimate there is most likely pessimistic against the sign-off by a similar ratio.
-Release 1.0's sign-off gave 16.1 and 16.5 mV at the bound at the same two macros, on the same grid and at 138.2 mW,
-which is the estimate's 26.26 and 32.68 mV divided by 1.63 and 1.98. The estimate at the bound is the same on the
-release 1.1 and 1.2 layouts to within 0.01 mV, since the grid and the macros did not change and the macros set the
-worst drops.
+================================ ========================= ========================= =========================
+figure                           sign-off, workload (r23)  sign-off, stress run      own estimate, bound (r23)
+                                                           (r26, r23 layout)
+================================ ========================= ========================= =========================
+made by                          the sign-off's ``ir``     ``make stress-power``     ``make ir-bound``
+                                 check
+macro ports clocked in a cycle   3.30 of 40                34.34 of 40               40 of 40
+power                            49.67 mW                  122.09 mW                 133.56 mW
+worst static drop, ``VDD``       0.97% (6.8 mV)            2.23% (15.58 mV)          2.27% (15.88 mV)
+worst static drop, ``VSS``       1.06% (7.4 mV)            2.27% (15.87 mV)          2.32% (16.24 mV)
+left for the top, ``VDD``        2.03% (14.2 mV)           0.77% (5.42 mV)           0.73% (5.12 mV)
+left for the top, ``VSS``        1.94% (13.6 mV)           0.73% (5.13 mV)           0.68% (4.76 mV)
+================================ ========================= ========================= =========================
 
-The estimate exceeds the limit of 3% on both rails, and the sign-off has not measured the drop at the bound on a
-layout of release 1.1 or 1.2. The share of the limit left for the top therefore still rests on the sign-off's drops
-of release 1.0 at the bound:
+The clocked ports come from ``tclsh scripts/macro_ports.tcl`` on the activity file of each sign-off run. In the
+stress run every scoreboard bank's read port is clocked in 0.997 to 0.998 of the cycles and its write port in 0.912,
+and each queue macro's ports in 0.457 and 0.489. The stress run puts 105.38 mW into the macros (24.00 mW of it from
+the limits) and 16.71 mW into the rest, 5.28 mW of it in the clock tree, and its worst drops lie at the vertical
+scoreboard's segment 5 on ``VDD`` (152.616, 16.080) and the horizontal scoreboard's segment 3 on ``VSS`` (125.886,
+94.416). At the workload the macros take 34.22 mW of the 49.67 mW, and the current is 71.0 mA on each rail. At the
+bound they take 118.12 mW (91.50 mW on their clock pins, 2.62 mW of leakage and switching and 24.00 mW from the
+limits), the standard cells keep the workload's 15.45 mW, and the current is 190.8 mA on each rail.
 
-======= ============================= ================
-net     block's drop at the bound     left for the top
-        (r08, 138.2 mW)
-======= ============================= ================
-``VDD`` 2.30% (16.1 mV)               0.70% (4.9 mV)
-``VSS`` 2.36% (16.5 mV)               0.64% (4.5 mV)
-======= ============================= ================
+======= ============================================== ==============================================
+net     place of the worst drop, sign-off at the       place of the worst drop, own estimate at the
+        workload (r23, x, y in um)                     bound (r23, x, y in um)
+======= ============================================== ==============================================
+``VDD`` clock buffer ``clkbuf_leaf_35_clk``            vertical scoreboard, segment 5 (152.616, 16.080)
+        (214.92, 60.75)
+``VSS`` clock buffer ``clkbuf_leaf_35_clk``            queue bank 0, bits 127:64 (72.426, 94.416)
+        (214.92, 60.48)
+======= ============================================== ==============================================
 
-These are the sign-off's items ``drop/VDD`` and ``drop/VSS`` of r08, and the larger is its figure ``ir_drop_pct``
-(2.362%, ``ir_drop_mv`` 16.534), which r09 repeated on the same layout. On those figures the top's grid must deliver
-about 191 mA to each instance with at most 4.9 mV of drop on ``VDD`` and 4.5 mV on ``VSS`` at the block's M9 straps,
-across all 25 straps of each net. The project's own estimate on the r20 layout leaves no share for the top.
+Up to release 1.2 the estimate ran the router's grid analysis, and at the workload it read the drops at the macros
+1.65 to 1.98 times the sign-off's. Both analyses took the same power, sources and resistances. They differ in where a
+macro's current enters the grid. OpenROAD's analysis, which the sign-off runs, injects a macro's current at one node
+that is joined to every supply stripe of the macro, so the current divides by each stripe's resistance to the grid
+and the macro has one voltage. The router's analysis gives each of the macro's M4 supply stripes (18 on ``VDD``, 20
+on ``VSS``) an even share at its own via, with no tie between the stripes, and reports the worst stripe. Every
+stripe reaches the grid through the one M5 strap of its net over the macro, which meets the M6 straps every 5.4 um,
+so the stripes fed midway between two M6 straps drive their current along that strap. At the worst macro of r20 the
+M5 strap alone gave 4.60 of the router's 10.5 mV on ``VDD`` and 6.87 of its 13.25 mV on ``VSS``. At the standard
+cells the two analyses agreed within about 5%. The estimate now runs OpenROAD's analysis and reads the Liberty and
+SDC files as text, because the analysis gave other drops in a session with Liberty loaded. On r20 it read the
+sign-off's drops within 2% at every macro and every standard cell, both at the workload and at the power of a
+stress run.
 
-The estimate keeps the standard cells at the workload's power, the clock gates in front of the macro ports included,
-since the bound raises only the macros. The table does not split a macro's internal power between its clock and data
-pins, so the estimate replaces all of it (7.60 mW for the 20 macros at the workload) by the clock pins' power at the
-bound, and the data pins' share of it is left out. The power, the drops and the share left for the top rest on the
-SRAM's typical-only model and are estimates.
+The two current models bracket the real macro, whose internal grid is neither ideal nor absent. The sign-off's model,
+which the estimate follows, ties all of a macro's supply pins as an ideal internal grid would, and the router's
+assumes no internal grid at all (`Open points`_). The estimate at the bound agrees with release 1.0's sign-off at the
+bound on the same grid, 16.1 mV on ``VDD`` and 16.5 mV on ``VSS`` at 138.2 mW (r08, r09).
+
+On the estimate at the bound, the top's grid must deliver about 191 mA to each instance with at most 5.12 mV of drop
+on ``VDD`` and 4.76 mV on ``VSS`` at the block's M9 straps, across all 25 straps of each net. The estimate keeps the
+standard cells at the workload's power, the clock gates in front of the macro ports included, since the bound raises
+only the macros. The table does not split a macro's internal power between its clock and data pins, so the estimate
+replaces all of it (7.60 mW for the 20 macros at the workload) by the clock pins' power at the bound, and the data
+pins' share of it is left out. The power, the drops and the share left for the top rest on the SRAM's typical-only
+model and are estimates.
 
 Clock
 -----
@@ -241,23 +259,25 @@ corner mean arrival at the registers Liberty clock tree path,     port registers
        (ps)                          rising, min to max (ps)      (ps)                         capacitance
                                                                                                (fF)
 ====== ============================= ============================ ============================ ==============
-SS     223.0                         179.0 to 226.4               15.3                         8.98
-TT     164.0                         134.8 to 167.1               9.9                          9.16
-FF     131.9                         108.1 to 136.3               10.3                         9.44
+SS     224.5                         184.8 to 230.0               13.1                         7.06
+TT     166.3                         138.8 to 171.9               10.5                         7.24
+FF     134.4                         113.0 to 140.8               9.4                          7.51
 ====== ============================= ============================ ============================ ==============
 
-The arrivals and the port-register spread come from the sign-off report of r20 (figures
+The arrivals and the port-register spread come from the sign-off report of r23 (figures
 ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``, items ``port_skew/func/*``, each against a limit of
-58.8 ps). The clock tree paths and the pin capacitance come from the Liberty views of r20, at an ideal transition on
-``clk``. The sign-off's clock check passes on r20. It also records a clock skew of 28.8 ps, which it does not judge,
-and a clock-pin slew of 38.4 ps at TT.
+58.8 ps). The clock tree paths and the pin capacitance come from the Liberty views of r23, at an ideal transition on
+``clk``. The sign-off's clock check passes on r23. It also records a clock skew of 25.7 ps, which it does not judge,
+and a clock-pin slew of 43.9 ps at TT.
 
-The project's own clock check passes on r20. With its own extraction, the skew over all register clock pins is
-31.8 ps at SS, 20.6 ps at TT and 19.5 ps at FF, against the 40 ps that the tree builder is given (44.8, 37.5 and
-33.9 ps in release 1.1). At SS the port registers lie within 16.6 ps and the SRAM clock pins within 10.6 ps of the
-mean, against 30 ps for each, and the clock-pin slew at TT is 41.4 ps. Thirteen clock gates and copies stand on port
-paths, with 116.5 to 199.2 ps of latency at SS. ``make gate-enables`` times the enables of all 599 gates and copies,
-with +101.4 ps of setup at SS and +32.3 ps of hold at FF on r20.
+The project's own clock check (``make clock-report``) passes on r23. It leaves out the 120 spare flops. With its own
+extraction, the mean register latency is 225.4 ps at SS, 166.5 ps at TT and 134.2 ps at FF, and the skew over all
+register clock pins is 24.8, 20.0 and 18.1 ps, against the 40 ps that the tree builder is given (31.8, 20.6 and
+19.5 ps in release 1.2). The port registers lie within 12.6, 9.9 and 8.7 ps and the SRAM clock pins within 10.2, 9.5
+and 8.7 ps of the mean at SS, TT and FF, against 30 ps for each, and the clock-pin slew at TT is 41.5 ps. The tree is
+5 to 6 cells deep from ``clk`` to a sink. Thirteen clock gates and copies stand on port paths, with 113.1 to 199.7 ps
+of latency at SS. ``make gate-enables`` times the enables of all 599 gates and copies, with +102.0 ps of setup at SS
+and +36.0 ps of hold at FF on r23.
 
 Because the budgets count from the mean arrival, the cluster and the array get their full share of the cycle only
 when the top clocks their registers at the time when the block's own registers are clocked. The top's tree must
@@ -276,6 +296,101 @@ every port                     ``shift``  0 to 2000  as above  ``BUFx4_ASAP7_75t
 The delay is the outside share of the cycle, minimum to maximum, for inputs and outputs alike. The ``in_`` budget
 covers the report outputs. The period is 1,176 ps in ``func`` and 10 ns in ``shift``, with 35 ps of setup and 8 ps of
 hold uncertainty in both (signoff/pungwe_seq.limits.toml, constraints/).
+
+Spare cells
+-----------
+
+The block holds 60 groups of spare cells, ``spare_g00`` to ``spare_g59``, so that a functional fix after tape-out
+can be made in the metal layers alone. Every group holds the same 14 cells, set in flow/settings.tcl
+(``spare_group``):
+
+========================= ============================= ================================================
+cells                     type                          inputs
+========================= ============================= ================================================
+``flop0``, ``flop1``      ``SDFHx1_ASAP7_75t_L``        tie-low (``CLK``, ``D``, ``SI`` and ``SE``)
+``tielo``                 ``TIELOx1_ASAP7_75t_L``       drives the tie-low net ``spare_gNN_lo``
+``tiehi``                 ``TIEHIx1_ASAP7_75t_L``       drives the tie-high net ``spare_gNN_hi``
+``inv0``, ``inv1``        ``INVx2_ASAP7_75t_L``         tie-low
+``buf0``, ``buf1``        ``BUFx2_ASAP7_75t_L``         tie-low
+``nand2``                 ``NAND2x1_ASAP7_75t_L``       tie-high
+``nor2``                  ``NOR2x1_ASAP7_75t_L``        tie-high
+``aoi21``                 ``AOI21x1_ASAP7_75t_L``       tie-high
+``oai21``                 ``OAI21x1_ASAP7_75t_L``       tie-high
+``xor2``                  ``XOR2x1_ASAP7_75t_L``        tie-low
+``ao22``                  ``AO22x1_ASAP7_75t_L``        tie-high
+========================= ============================= ================================================
+
+The flops are the design's own scan flop, and their clock and scan enable are held low. Every output is open, and
+the tie cells drive their group's two tie nets only. ASAP7 has no two-way select cell, so the AO22 with one of the
+group's inverters makes one. The 840 spare cells take 107.6 um2, 1.06% of the 10,182.3 um2 of the design's 60,868
+cells, fillers and taps apart, against bounds of 1.0% and 2.0%.
+
+flow/spares.tcl places one group at each point of a 12 by 5 lattice over the core. A group takes two rows, the flops
+and tie cells in the lower and the gates in the upper. A group whose point falls on a macro or its halo is moved into
+the nearest rows that can hold it. The script then adds a group wherever a point of a row is still further than
+17 um from every group, and none was needed on r23. The spare check (``make spare-check``) counts every row point:
+the farthest, at (267.89, 2.16) um, is 13.8 um from a group, against the limit of 20 um. The box of every group in
+the final layout of r23, as the check writes it, is in doc/spare_groups.csv (group, then x and y of the lower-left
+and upper-right corners in um). The groups of each lattice column are numbered from south to north:
+
+======= ==================== ============== ===================
+column  groups               lattice x (um) group boxes, x (um)
+======= ==================== ============== ===================
+0       ``g00`` to ``g04``   13.2           11.0 to 15.3
+1       ``g05`` to ``g09``   35.4           33.0 to 37.5
+2       ``g10`` to ``g14``   57.5           51.1 to 59.5
+3       ``g15`` to ``g19``   79.7           77.3 to 81.7
+4       ``g20`` to ``g24``   101.8          99.1 to 105.2
+5       ``g25`` to ``g29``   124.0          121.7 to 126.1
+6       ``g30`` to ``g34``   146.1          143.5 to 148.0
+7       ``g35`` to ``g39``   168.2          164.8 to 171.5
+8       ``g40`` to ``g44``   190.4          188.4 to 192.3
+9       ``g45`` to ``g49``   212.5          210.3 to 214.7
+10      ``g50`` to ``g54``   234.7          232.4 to 237.0
+11      ``g55`` to ``g59``   256.8          254.7 to 258.9
+======= ==================== ============== ===================
+
+The lattice rows lie at y 12.8, 34.1, 55.4, 76.6 and 97.9 um, and in columns 0 to 2 and 8 to 11 the centres of the
+groups lie within 0.3 um of them. In column 2 the first and last groups stand at x 51.1 to 54.8 um, west of the halo
+of the westmost macros. In columns 3 to 7, over the macro rows, the first and last points fall on macros, so those
+groups stand in the rows just north of the south macro row (boxes within y 32.4 to 34.8 um) and just south of the
+north macro row (within y 76.4 to 78.3 um), beside the groups of the second and fourth points.
+
+flow/detail.tcl sources flow/spares.tcl after global placement and scan stitching and before detailed placement.
+Detailed placement then legalizes the groups with the design's cells in one pass, and every spare is set FIRM
+(fixed). The spares and their tie nets are dont_touch, so the clock tree, repair, routing and fill neither move,
+size, buffer nor remove them. The groups are placed after global placement because the spares have no connections
+for the placer to pull on, so the placer spreads the logic first and the groups land among it. They are placed before
+the clock tree so that the tree and the repair buffers take their room around the groups.
+
+The spare check checks the content and ties of every group, the reach and the share of the area, and that every
+spare stands where detailed placement fixed it. The 120 spare flops are left out of the scan chains, the clock
+report and the scan enable report, and the SLVT share counts the spares apart. The final netlist with the spares was
+proved equal to the synthesized netlist and to the RTL by the sign-off's equivalence checks of r23 (``equiv`` and
+``rtl``), and the hand-off netlist holds all 840 spares.
+
+A metal-only change takes over spares with ``make eco-metal ECO_BASE=<folder> ECO_CHANGES=<file> ECO_OUT=<folder>``,
+where the base folder holds the layout's final.def, final.gds and final.odb. The change file gives one edit on each
+line (example in tests/eco/example.txt):
+
+=========================== ==================================================================
+line                        edit
+=========================== ==================================================================
+``net NET``                 makes a new net
+``join INSTANCE PIN NET``   takes the pin off its net and puts it on ``NET``
+``leave INSTANCE PIN``      takes the pin off its net
+=========================== ==================================================================
+
+A gate is taken over by leaving its output pin, which frees the net, and joining a spare's pins to the gate's nets,
+which takes the spare's inputs off their tie net. The stage changes connections only, so no instance is added,
+removed, moved, resized or turned. It routes the changed nets alone, on the flow's signal layers, with every other
+wire held, and writes the DEF, the GDS, the database and the netlist of the changed layout into the output folder.
+``make eco-metal`` then runs ``make eco-check``, which compares the base layers of the two GDS files by XOR and every
+instance's cell, place and orientation in the two DEF files. The base layers are well, P_SUB, fin, Active, Nselect,
+Pselect, SDT, LVT, SLVT, SRAMVT, Gate, Dummy, GCut, LIG, LISD, V0 and M1 of the kit's layer map, since the router
+lays signal wires from M2 up. Last it runs ``make eco-signoff``, the whole sign-off on the changed layout with
+signoff/pungwe_seq_eco.toml, whose frozen check holds the base's cells and their places, the pins, the outline and
+the base layers. The trial on a copy of the r23 layout is recorded in runs/r25-eco-trial.rst.
 
 Completion reports
 ------------------
@@ -344,13 +459,13 @@ The testbench's reset test, which resets the block in mid-traffic, passed on the
 Scan
 ----
 
-The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold all 14,037 flops. The chains
-are stitched in the layout after global placement, each in a vertical strip of the block, and reordered once the clock
-tree is built. The RTL therefore ties ``scan_out`` low, and the scan-inserted netlist of the hand-off is the reference
-for test. The reorder takes the flops of one clock-gate branch together, branches in the order of their mean clock
-arrival, latest first, so the order of the flops differs from that of release 1.1. A chain never ends on a register
-that samples an input port. The ASAP7 scan flop has an inverted output only, so a chain with an odd number of flops
-inverts.
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold all 14,037 flops of the
+design. The 120 spare flops stand on no chain (`Spare cells`_). The chains are stitched in the layout after global
+placement, each in a vertical strip of the block, and reordered once the clock tree is built. The RTL therefore ties
+``scan_out`` low, and the scan-inserted netlist of the hand-off is the reference for test. The reorder takes the
+flops of one clock-gate branch together, branches in the order of their mean clock arrival, latest first, so the order
+of the flops differs from that of release 1.1. A chain never ends on a register that samples an input port. The ASAP7
+scan flop has an inverted output only, so a chain with an odd number of flops inverts.
 
 ========================================= ======= ======================
 chains                                    flops   ``scan_out`` gives
@@ -359,18 +474,18 @@ chains                                    flops   ``scan_out`` gives
 3, 6, 9, 12, 15                           878     the bit as shifted in
 ========================================= ======= ======================
 
-The lengths and polarities come from the project's scan shift simulation of the r20 layout's scan-inserted netlist,
+The lengths and polarities come from the project's scan shift simulation of the r23 layout's scan-inserted netlist,
 the file that ``make handoff`` copies as the hand-off netlist (``make scan-sim``: ``16 passed, 0 failed``, 1,852
-edges at 10 ns with ``scan_en`` high, in the own checks of r20). They are unchanged from release 1.0.
+edges at 10 ns with ``scan_en`` high, in the own checks of r23). They are unchanged from release 1.0.
 
 In functional operation ``scan_en`` is held low, and the functional constraints hold it at 0. The chains shift in mode
-``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 425 buffers to
+``shift`` at 10 ns with ``scan_en`` high. The shift constraints leave ``scan_en`` free, so its tree of 439 buffers to
 the 14,636 SE pins (14,037 scan flops and the test enables of 599 clock gates and copies) is timed as an input with
-the 2 ns budget. On r20 the project's scan enable report gives a hold slack of +45.1 ps at SS and +25.2 ps at FF at
-those pins and a worst transition of 155.3 ps against the limit of 320 ps, and the sign-off's worst setup path in
-shift mode is that of ``scan_en``, with 7.152 ns of slack at SS. The top must therefore have ``scan_en`` settled within 2 ns of the
-mean clock arrival at the registers and must not change it before that arrival. A capture at 1,176 ps right after a
-change of ``scan_en`` is not constrained in either mode.
+the 2 ns budget. On r23 the project's scan enable report gives a hold slack of +44.7 ps at SS and +25.1 ps at FF at
+those pins and a worst transition of 138.5 ps at SS against the limit of 320 ps, and the sign-off's worst setup path
+in shift mode is that of ``scan_en``, with 7.179 ns of slack at SS. The top must therefore have ``scan_en`` settled
+within 2 ns of the mean clock arrival at the registers and must not change it before that arrival. A capture at
+1,176 ps right after a change of ``scan_en`` is not constrained in either mode.
 
 Rules the cluster and the array keep
 ------------------------------------
@@ -408,27 +523,25 @@ The check reads the RTL top's port list and compares the LEF and each Liberty fi
 must be a signal pin with the right direction and a shape, no other signal pin may stand, and the power and ground
 pins must be on M9 alone. In each Liberty file every port must be a pin or bus with the right direction and width, a
 bus must list its bits in the RTL's order, and no other pin may stand. ``make handoff-selftest`` shows the check
-failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. It was not run on the views of
-r15 or r20.
+failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. No run of it on the views of
+r15, r20 or r23 is recorded.
 
-On the views of r20 the check gave ``4 passed, 0 failed``, as on r15: 1,346 signal pins for 1,346 port bits and
-2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files. The build
-of r20 ran only ``make handoff-check``, which writes the LEF, Liberty and SPEF files again but not the GDS, the
-netlist or the SDC files, so its build folder kept those of release 1.1. Run r21 wrote every view from a final
-database that is the same file, byte for byte, as that of r20. Its LEF, Liberty and SPEF files are those of r20, byte
-for byte, its GDS differs from the final GDS of r20 only in the dates of the library and cell records, and its netlist
-is the file that the scan shift simulation of r20 ran on. The figures of the GDS, netlist and SDC files below are
-those of r21.
+On the views of r23 the check gave ``4 passed, 0 failed``, as on r15 and r20: 1,346 signal pins for 1,346 port bits
+and 2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
+``make handoff`` wrote every view of r23 from the final database. The LEF is the same file, byte for byte, as that
+of r20, and the netlist is the file that the scan shift simulation of r23 ran on. The GDS is the final GDS as
+merged again from the same final DEF after the sign-off ran. Its SHA-256 sum (``8df4776a``) differs from that of the
+GDS that the sign-off of r23 checked (``cc101bb8``), and the two files were not compared record by record.
 
 ========================================== ====================================== ==================================
 view                                       how it is made                         what checks it
 ========================================== ====================================== ==================================
 ``pungwe_seq.gds``                         copy of the final GDS, merged from     DRC and LVS by tracing
-                                           the final DEF and the cells' GDS       passed on the GDS of r21
-                                                                                  (same bytes as its final GDS)
+                                           the final DEF and the cells' GDS       passed on the final GDS of r23
+                                                                                  (merged again since, see above)
 ``pungwe_seq.v``                           written from the final database        scan shift simulation (the same
-                                           without fillers and taps, scan chains  file, r20). Sign-off equivalence
-                                           included                               passed on the layout of r21
+                                           without fillers and taps, scan chains  file, r23). Sign-off equivalence
+                                           and spares included                    passed on the layout of r23
 ``pungwe_seq.lef``                         ``write_abstract_lef                   ``make handoff-check``
                                            -bloat_occupied_layers`` on the final
                                            database
@@ -449,37 +562,38 @@ typical Liberty file, with the 10% derate of the constraints. They are estimates
 The SDC files are self-contained and source no other file. flow/handoff_sdc.tcl reads each mode's constraints on the
 final database with the tree built, where each port budget is set against the mean clock arrival at the registers,
 and writes them out with ``write_sdc``. Every port delay then names one register clock pin as its reference pin, the
-one whose arrival was nearest the mean in that session (``egress.buffer_entry[3].uop0[102]$_DFF_P_/CLK`` in both
-files of r21), and the clock is propagated. The files state the period, uncertainties, derates, drivers and loads of
+one whose arrival was nearest the mean in that session (``issue.entry[42].held_class[0]$_DFF_P_/CLK`` in both
+files of r23), and the clock is propagated. The files state the period, uncertainties, derates, drivers and loads of
 `Clock`_ bit by bit, and the functional file holds ``scan_en`` at 0. Apart from the reference pin they are the files
-of release 1.1, line for line. The driving cell stands on ``clk`` too, and a top that drives the pin from its own tree
-must leave it out. The session read the SS libraries and no extracted parasitics. On the sign-off's timing of r20
-that pin is clocked 3.5 ps after the mean arrival at SS, 2.9 ps after it at TT and 2.6 ps after it at FF (its
-arrival at the pin against the figures ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and ``_FF_ns``), so the hand-off
-SDC places every port budget that much later than the budgets that the sign-off judged. On r15 the reference pin of
-that session (``issue.entry[15].held_order[4]$_DFF_P_/CLK``) lay 12.7 ps after the mean at SS, 5.7 ps at TT and
-1.0 ps at FF.
+of releases 1.1 and 1.2, line for line. The driving cell stands on ``clk`` too, and a top that drives the pin from its
+own tree must leave it out. The session read the SS libraries and no extracted parasitics. On the sign-off's timing
+of r23 that pin is clocked 2.1 ps after the mean arrival at SS, 0.7 ps after it at TT and 0.1 ps before it at FF (its
+arrival in ``timing/func/*/sta.tsv`` against the figures ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and
+``_FF_ns``), so the hand-off SDC places every port budget that much later, or at FF that much earlier, than the
+budgets that the sign-off judged. On r20 the reference pin (``egress.buffer_entry[3].uop0[102]$_DFF_P_/CLK``) lay
+3.5 ps after the mean at SS, 2.9 ps at TT and 2.6 ps at FF.
 
 The three SPEF files are one extraction. The kit gives one set of RC rules (``rcx_patterns.rules``), which serves the
-slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r20
-extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files of r20 are not
-(their SHA-256 sums differ, and the TT and FF files have 4 and 6 lines more than the SS file, of about 3.89 million).
-Of their 62,870 nets, 66 differ between SS and FF (2,390 lines) and 54 between SS and TT (1,768 lines), in the
-numbering of the nodes of a coupled net and in how a few nets are split into segments. Every net has the same total
-capacitance in all three files, and the net capacitances add to 137.250 pF in each (126.970 pF on r15). The
-differences are those between runs of one extraction, not corners, so a top must take the same parasitics at the slow
-and the fast corner, with no RC spread between them.
+slow and the fast corner alike, and each corner's session extracts the final database with it. The sign-off of r23
+extracts with the same rules, and its SS, TT and FF files are byte for byte equal. The hand-off files of r23 are not
+(their SHA-256 sums differ, and the TT and FF files have 6 lines more than the SS file, of about 3.92 million). Of
+their 62,662 nets, 37 differ between SS and FF (1,410 lines) and 36 between SS and TT (1,396 lines), in the numbering
+of the nodes of a coupled net and in how a few nets are split into segments. Every net has the same total capacitance
+in all three files, and the net capacitances add to 137.957 pF in each (137.250 pF on r20). The differences are
+those between runs of one extraction, not corners, so a top must take the same parasitics at the slow and the fast
+corner, with no RC spread between them.
 
 What was not checked:
 
 * The kit has no LVS deck, so the sign-off traces metal and vias to the cells' pins and extracts no device, with the
-  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 42,829 markers in 13 rules that
-  stock blocks break too were not judged (r21).
-* In the sign-off of r21 the layout's netlist was proved equal to the synthesized netlist and to the RTL, with
-  ``scan_en`` at 0: 14,077 registers' next states, 14,037 clocks and resets and 614 outputs. The hand-off netlist, written from the same database, is not compared by the
-  sign-off. The equivalence check of CI (``make equiv``) proved the placed netlist of r15's flow, before the clock
-  tree, equal to the RTL with ``scan_en`` at 0. The placed DEF of r20 is that of r16, byte for byte, and the clock
-  gate copies are made after it, so only the sign-off's check covers them. ``scan_out`` is covered only by the scan
+  SRAMs taken as their LEF pins. Its DRC deck ran on 68 of the die's 336 windows, and 44,595 markers in 13 rules that
+  stock blocks break too were not judged (r23).
+* In the sign-off of r23 the layout's netlist was proved equal to the synthesized netlist and to the RTL, with
+  ``scan_en`` at 0: 14,077 registers' next states, 14,037 clocks and resets and 614 outputs. The counts are those of
+  release 1.2, so the spare flops, whose clocks are tied low and whose outputs are open, are not among the registers
+  compared. The hand-off netlist, written from the same database, is not compared by the sign-off. The equivalence
+  check of CI (``make equiv``) compares the placed netlist, before the clock tree, with the RTL. The clock gate copies
+  are made after it, so only the sign-off's check covers them. ``scan_out`` is covered only by the scan
   shift simulation.
 * Nothing compares the LEF's pin positions, layers and size with the floorplan, or its obstructions with the layout.
   The LEF has no antenna data, and the kit has no antenna rules.
@@ -502,49 +616,49 @@ Every arc is referred to the ``clk`` pin and so contains the insertion delay. An
 ``clk``. An output has two clock-to-output arcs. The one with ``sdf_cond`` set to ``1'b1`` holds the earliest times,
 and the other the latest. ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``, a ``min_pulse_width``
 and a ``minimum_period``, which is the period less the worst setup slack inside the block in that session. The table
-gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r20).
+gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r23).
 
 ===================================== ================== ========= ========= =========
 ports                                 arc                SS (ps)   TT (ps)   FF (ps)
 ===================================== ================== ========= ========= =========
-``in_valid``, ``in_data0/1``          setup, largest     246.8     163.0     118.5
-``in_valid``, ``in_data0/1``          hold, largest      130.5     100.5     88.8
-``ord_`` inputs                       setup, largest     90.6      49.0      31.0
-``ord_`` inputs                       hold, largest      127.0     99.5      86.1
-``uop_ready``                         setup              127.4     78.0      51.8
-``uop_ready``                         hold               118.1     91.1      82.2
-``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     59.4      35.1      21.9
-``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      126.1     95.3      83.7
-``cpl_data0/1[95:7]``                 setup, largest     −16.2     −23.4     −25.4
-``cpl_data0/1[95:7]``                 hold, largest      146.3     110.6     90.5
-``rst_n``                             setup              −45.4     −43.6     −40.5
-``rst_n``                             hold               129.8     98.2      84.7
-``scan_in``                           hold, largest      150.7     109.4     91.2
-``in_ready``, ``ord_`` outputs        latest             658.9     473.6     370.8
-``in_ready``, ``ord_`` outputs        earliest           318.9     235.5     188.7
-``in_cpl_valid``, ``in_cpl_data0/1``  latest             427.9     304.0     236.4
-``in_cpl_valid``, ``in_cpl_data0/1``  earliest           303.0     222.7     177.4
-``uop_valid``, ``uop_data0/1``        latest             589.0     434.2     349.7
-``uop_valid``, ``uop_data0/1``        earliest           315.6     230.5     181.7
-``scan_out``                          latest             478.6     344.4     269.9
-``clk``                               ``minimum_period`` 1,118.1   844.2     709.2
+``in_valid``, ``in_data0/1``          setup, largest     250.2     166.5     124.5
+``in_valid``, ``in_data0/1``          hold, largest      145.9     113.7     97.5
+``ord_`` inputs                       setup, largest     83.6      43.7      24.1
+``ord_`` inputs                       hold, largest      144.3     112.9     97.5
+``uop_ready``                         setup              127.3     78.8      53.2
+``uop_ready``                         hold               120.8     96.0      84.0
+``cpl_valid``, ``cpl_data0/1[6:0]``   setup, largest     65.4      39.3      25.0
+``cpl_valid``, ``cpl_data0/1[6:0]``   hold, largest      143.8     106.6     91.2
+``cpl_data0/1[95:7]``                 setup, largest     −27.5     −32.4     −32.1
+``cpl_data0/1[95:7]``                 hold, largest      158.6     119.1     97.0
+``rst_n``                             setup              −76.0     −65.1     −55.0
+``rst_n``                             hold               152.7     114.6     97.6
+``scan_in``                           hold, largest      168.4     122.4     100.0
+``in_ready``, ``ord_`` outputs        latest             671.8     484.7     380.0
+``in_ready``, ``ord_`` outputs        earliest           317.1     235.0     188.8
+``in_cpl_valid``, ``in_cpl_data0/1``  latest             419.0     298.2     231.9
+``in_cpl_valid``, ``in_cpl_data0/1``  earliest           303.4     222.8     177.4
+``uop_valid``, ``uop_data0/1``        latest             573.7     423.8     340.1
+``uop_valid``, ``uop_data0/1``        earliest           319.1     231.4     181.9
+``scan_out``                          latest             478.1     344.4     270.6
+``clk``                               ``minimum_period`` 1,116.1   849.1     717.4
 ===================================== ================== ========= ========= =========
 
 The hold arcs are large because they are referred to the pin. Referred to the mean clock arrival at the registers,
 which is one insertion delay later, every hold arc of the table is negative, so an input may change from that arrival
 on, as the minimum budget of 0 ps states. A top whose tree meets the block as `Clock`_ describes sees the budgets that
-the sign-off judged. The latest ``in_cpl_`` output arc is now that of ``in_cpl_valid[1]``, where on r15 it was a data
-bit at 374.1 ps. With the west report output registers beside their pins, it is still about 180 ps earlier at SS than
-in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of ``uop_valid`` (589.0 ps at SS), and the
-``uop_data`` bits leave by 404.3 ps.
+the sign-off judged. The latest ``in_cpl_`` output arc is that of ``in_cpl_valid[1]``, as on r20, and the data bits
+leave by 394.9 ps at SS. With the west report output registers beside their pins, it is about 186 ps earlier at SS
+than in release 1.0 (605.1 ps, views of r08). The latest ``uop_`` arc is that of ``uop_valid`` (573.7 ps at SS), and
+the ``uop_data`` bits leave by 408.3 ps.
 
 The model has these limits:
 
 * It covers mode ``func`` alone. ``scan_en`` is held at 0 there and has no arc, so neither shift timing nor the
   ``scan_en`` tree is in any view. Shift at the top must be timed with the block's netlist and SPEF and the shift SDC.
 * Paths inside the block appear only through ``minimum_period``, and hold inside the block is not modelled. The view
-  sessions of r20 read a worst setup slack of 57.9 ps at SS and a worst hold slack of 20.5 ps at SS, 11.8 ps at TT and
-  5.2 ps at FF, against the sign-off's +67.0 ps of setup and 18.1, 11.5 and 4.8 ps of hold. Hold at the top is
+  sessions of r23 read a worst setup slack of 59.9 ps at SS and a worst hold slack of 12.0 ps at SS, 11.9 ps at TT and
+  6.0 ps at FF, against the sign-off's +68.9 ps of setup and 19.3, 12.0 and 5.8 ps of hold. Hold at the top is
   therefore best confirmed by flat timing of both netlists with their SPEF.
 
 Open points
@@ -555,10 +669,10 @@ Open points
 * The LEF closes M1 to M9 over the whole block, so the top has no routing over it, although the layout leaves room
   between the mesh straps on M8 and M9.
 * The three SPEF files are one extraction, so the views give the top no RC corners (`Hand-off views`_).
-* The reference pin of the hand-off SDC is clocked 3.5 ps after the mean arrival that the port budgets were signed
-  off against at SS, 2.9 ps after it at TT and 2.6 ps after it at FF (r20).
-* With every macro port clocked in every cycle, the project's own estimate of the static drop is 3.75% on ``VDD``
-  and 4.67% on ``VSS``, over the 3% limit, and the sign-off does not measure that case. The estimate reads the
-  workload's drops at the macros 1.65 and 1.98 times the sign-off's, for a cause not found, so the share left for the
-  top rests on release 1.0's sign-off at the bound (`Power`_).
+* The reference pin of the hand-off SDC is clocked 2.1 ps after the mean arrival that the port budgets were signed
+  off against at SS, 0.7 ps after it at TT and 0.1 ps before it at FF (r23).
+* The macro's current model brackets the static drop at the bound. The sign-off's analysis, which the estimate
+  follows, ties all of a macro's supply pins as an ideal internal grid would. With an even share of the current on
+  each supply stripe and no tie between them, the bound read 26.26 mV on ``VDD`` and 32.68 mV on ``VSS`` on the r20
+  layout, over the 21 mV limit. Which model is nearer the real macro is not known (`Power`_).
 * The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates.

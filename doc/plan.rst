@@ -319,6 +319,15 @@ which at 2.5:1 is 265.7 x 106.3 um. Rounded up to whole sites (0.054 um) and row
 um2), with a clock gate for each register group in place of hold multiplexers (runs/r12-release-1-1.rst). The trial floorplan had used the planned 260.0 x 104.2 um, on
 which the same netlist placed at 48.6% (runs/r02-placement.rst).
 
+Spare cells
+-----------
+
+Sixty groups of spare cells, one at each point of a 12 by 5 lattice over the core and moved into the rows where a
+point falls on a macro, leave no point of the rows further than 20 um from a group. Each group holds the gates that a
+small fix needs, two scan flops and its own tie cells, and takes 1.8 um2, about 1% of the cell area in all. They are
+placed with detailed placement and fixed there, and a metal-only change reaches them through ``make eco-metal``
+(doc/integration.rst, Spare cells).
+
 Power grid
 ----------
 
@@ -348,7 +357,9 @@ Liberty puts its energy on the clock pins alone, 1.345 pJ for each edge, so a po
 slice operations in one orientation clocks eight banks in every cycle. The bound for the supply is therefore the
 block with every macro port clocked in every cycle, which release 1.0 was: 138.2 mW and a static drop of 2.36%
 (run r09). The block's own figure and the current handed to the top are given against that bound in
-doc/integration.rst.
+doc/integration.rst. The function cannot sustain it: the queue reads one of its two banks in a cycle and decode takes one
+instruction, so 36 of the 40 ports is the most that a cycle can clock for long. A stress bench that reaches 34 is
+measured by the sign-off's own power and drop checks in a configuration of its own (runs/r26-supply-bound.rst).
 
 Timing budgets
 --------------

@@ -399,7 +399,8 @@ Surviving mutants
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic from the RTL.
 On the RTL of release 1.1, with a clock gate for each table entry and the SRAM clocks gated, it catches 30 of 30 and
 19 of 20, against bars of 26 and 14 (runs r12 and r16, runs/r12-release-1-1.rst and runs/r16-release-1-1.rst), and
-so again in release 1.2, whose RTL is unchanged (run r21, runs/r20-release-1-2.rst). Release 1.0 caught 29 of 30 and 16 of 20 of
+so again in releases 1.2 and 1.3, whose RTL is unchanged (runs r21 and r23, runs/r20-release-1-2.rst and
+runs/r23-release-1-3.rst). Release 1.0 caught 29 of 30 and 16 of 20 of
 its own draw (runs r09 and r10, runs/r09-release.rst); its survivors 17, 94, 95, 97 and 107 changed no port in any
 cycle, for the reasons that follow for the one survivor of release 1.1.
 
@@ -419,6 +420,25 @@ cycle, for the reasons that follow for the one survivor of release 1.1.
        word is used only after such a write. An extra read changes the bank's output only in cycles that ignore
        it. With the macro clocks gated, the extra read also clocks the bank, which costs power and nothing else.
 
+Stress bench
+------------
+
+tb/stress/pungwe_seq_stress_tb.sv drives the block's ports alone to give the sign-off's power and drop checks the
+highest macro activity that the function allows. It is no part of the testbench's runs and is not locked. After
+reset the cluster offers two instructions in every cycle for 2,000 cycles, slice reads of words (MOVA.R) with slot 0
+horizontal and slot 1 vertical and the tiles and slices rotating, so that no hazard holds them and both orientations'
+lookups run. The array model keeps ``uop_ready`` high and completes the micro-ops in pairs on both lanes one to two
+edges after it takes them. The bench checks each micro-op's class, last bit, tile, slice and orientation against its
+instruction, one micro-op, one completion and one report with ``last`` for every instruction, and the sequence tag
+and status of every report. It prints the window of the measurement as ``FIGURE stress_start_ns`` and
+``stress_end_ns``. ``make stress-bench-selftest`` runs it in the simulator on the RTL, where it passes, and on a copy
+of the RTL with one bit of ``in_cpl_data0`` inverted, where it fails with 1,069 errors. The sign-off's bench check
+passes it (4 of 4 items). In the four-state simulator the RTL's assertions fail once at the first edge, in this bench
+and in the locked testbench alike, because the internal reset that disables them is still unknown there. The
+self-test allows those at that edge alone.
+signoff/pungwe_seq_stress.toml names it through tb/stress/pungwe_seq_stress.json, a copy of design.json with the
+bench replaced, which must follow any change of design.json's list of RTL files.
+
 Not checked
 -----------
 
@@ -428,3 +448,4 @@ Not checked
   rule.
 * Latency under load, which has no stated bound.
 * Streaming memory addresses within 64 bytes of the top of the address space.
+* The spare flops, which are in no scan chain and hold their clock and scan enable low.
