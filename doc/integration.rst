@@ -523,8 +523,8 @@ The check reads the RTL top's port list and compares the LEF and each Liberty fi
 must be a signal pin with the right direction and a shape, no other signal pin may stand, and the power and ground
 pins must be on M9 alone. In each Liberty file every port must be a pin or bus with the right direction and width, a
 bus must list its bits in the RTL's order, and no other pin may stand. ``make handoff-selftest`` shows the check
-failing on a LEF with one pin renamed and on a Liberty file with one bus reversed. No run of it on the views of
-r15, r20 or r23 is recorded.
+failing on a LEF with one pin renamed and on a Liberty file with one bus reversed, and it did so on the views of
+r23.
 
 On the views of r23 the check gave ``4 passed, 0 failed``, as on r15 and r20: 1,346 signal pins for 1,346 port bits
 and 2 supply pins in the LEF, and 33 pins and buses (25 buses) for 33 ports in each of the three Liberty files.
