@@ -34,6 +34,8 @@ r23 `r23-release-1-3`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0   
 r24 `r24-port-hold`_          trial, slack   +36.6      0        +5.7 (FF)  0        0   10,290
 r25 `r25-eco-trial`_          ECO, PASS      +68.9      0        +5.8 (FF)  0        0   10,290
 r26 `r26-supply-bound`_       stress, drop   n/a        n/a      n/a        n/a      n/a n/a
+r27 `r23-release-1-3`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0        0   10,290
+r28 `r23-release-1-3`_        release        +68.9      0        +5.8 (FF)  0        0   10,290
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst

@@ -135,6 +135,36 @@ line and branch coverage                   100%                     100%
 The cell area of the final layout counts the spares (10,182.3 um2 without them). The stress run on r20 is that of
 r26's first measurement, made before the spares, with the same bench.
 
+Release runs
+------------
+
+r27 ran ``make signoff`` in a fresh clone of ``09cb558`` beside the project's shared folder, with an empty build
+folder: synthesis, the layout, the hand-off views, the whole sign-off into ``build/signoff/pungwe_seq`` and the own
+checks, in 22 min 44 s. Its final DEF is that of r23, byte for byte (sha256 ``4b2317f8``)::
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS pungwe_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed with the figures of r23: the floorplan check (9 passed), the spare check, the scan shift
+through 16 chains (16 passed), the reset check, the clock report (10 passed), the gate enables, the SLVT share, the bus
+plan (19 passed), the scan-enable report (7 passed) and the hand-off check (4 passed). An earlier clone of the same
+commit outside the project's folder gave the same DEF and ``SIGNOFF PASS`` with 28 passed, its lock check not
+applicable there, since it found no shared folder to compare with.
+
+r28 ran ``signoff run signoff/pungwe_seq.toml --release --out build/signoff/release`` on the same checkout and
+build::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pungwe_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` holds ``"release": true``, with nothing open and no signoff/pending file, in 15 min 57 s.
+
+``make final`` in fresh clones of release 1.2 (``515f502``), 1.1 (``2b8853a``) and 1.0 (``830f029``) gave their
+recorded final DEFs, byte for byte (sha256 ``c96fc18b``, ``e97cf328`` and ``22c6aae2``). CI (.ci/run) passed, 11 of
+11, in a fresh clone of ``b0e85f9``.
+
 Not covered
 -----------
 
