@@ -773,3 +773,30 @@ stress-power:
 	$(SIGNOFF) run signoff/$(TOP)_stress.toml --only bench,power,ir --out $(STRESS_DIR) -j $(THREADS) || status=1; \
 	tclsh scripts/macro_ports.tcl $(STRESS_DIR)/activity/activity.tcl || status=1; \
 	exit $$status
+
+# release 1.4: the single-issue setting, added to release 1.3's layout by a metal-only ECO. The frozen RTL, model and
+# bench stay as they are; the change to them is a patch in eco/single, applied here to copies of them
+.PHONY: single-src
+SINGLE_DIR = $(BUILD)/single
+SINGLE_SRC = $(SINGLE_DIR)/src
+SINGLE_PATCHES = $(wildcard eco/single/rtl.patch eco/single/model.patch eco/single/tb.patch)
+
+single-src: $(SINGLE_SRC)/design.json
+
+$(SINGLE_SRC)/design.json: $(SINGLE_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/macros/*.sv model/*.sv tb/*.sv tb/models/*.sv) \
+    scripts/single_design.py
+	rm -rf $(SINGLE_SRC)
+	mkdir -p $(SINGLE_SRC)
+	cp -r rtl model tb $(SINGLE_SRC)/
+	for patch in $(SINGLE_PATCHES); do patch -s -p1 -d $(SINGLE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/single_design.py $(DESIGN_JSON) $(SINGLE_SRC) > $@.new
+	mv $@.new $@
+
+# the patched RTL synthesized as the frozen RTL was, for the ECO's cones and for the equivalence check
+.PHONY: single-synth
+SINGLE_NETLIST = $(SINGLE_DIR)/synth/$(TOP).v
+
+single-synth: $(SINGLE_NETLIST)
+
+$(SINGLE_NETLIST): $(SINGLE_SRC)/design.json tools/synth.tcl $(SDC_FILES) | $(LIB_FILES)
+	$(MAKE) synth BUILD=$(SINGLE_DIR) LIB_DIR=$(LIB_DIR) DESIGN_JSON=$(SINGLE_SRC)/design.json

@@ -183,7 +183,8 @@ Configuration packet (class 8):
 bits    field
 ======= ==============================================================================
 27:24   kind: 0 writes predicate register ``P``\ *n* with the scalar operand, *n* = bits 3:0;
-        1 writes ``ctl`` with scalar operand bits 10:0; other kinds have no effect
+        1 writes ``ctl`` with scalar operand bits 10:0;
+        2 writes ``issue`` with scalar operand bit 0 (from release 1.4); kinds 3 to 15 have no effect
 ======= ==============================================================================
 
 Configuration packets pass through the queue in program order and are applied when they reach decode. They therefore
@@ -197,10 +198,27 @@ register         width  reset    meaning
 ================ ====== ======== ===========================================================================
 ``P0``-``P15``   64     all ones predicate registers, one bit per byte of a vector
 ``ctl``          11     0        micro-op attributes, copied into every micro-op at decode
+``issue``        1      0        field ``single``: one micro-op in each transfer at the east port (from release 1.4)
 ================ ====== ======== ===========================================================================
 
 ``ctl`` holds ``rmode`` (bits 1:0), ``fz`` (2), ``dn`` (3), ``ah`` (4), ``sat`` (5), ``memattr`` (9:6) and
 ``nontemporal`` (10). The block does not interpret them.
+
+``issue`` has one field, ``single`` (bit 0), for bring-up and as a fallback where the array's handling of pairs is to
+be avoided. A packet of kind 2 writes it with bit 0 of its scalar operand and ignores the other bits. Release 1.3 and
+earlier have no such register, and there kind 2 has no effect. The rule, stated at the ports:
+
+* A micro-op is bound to leave the east port alone, on lane 0 with ``uop_valid[1]`` low in its transfer, when its
+  instruction follows, in program order, a packet that writes ``single`` = 1, and before the micro-op left neither a
+  later packet that writes ``single`` = 0 was accepted at the west port nor ``rst_n`` was sampled low.
+* A micro-op that this rule does not bind may leave alone or in a pair. The register acts at the issue decision, so
+  micro-ops of instructions older than a packet that writes 1, and still in the block, may split, and micro-ops near a
+  packet that writes 0 may pair as soon as it is applied.
+* While no packet that writes 1 has been accepted since the last reset, the block behaves as release 1.3 in every
+  cycle.
+
+Nothing else changes with the setting: the micro-ops, their order, fields and tags, the completions and reports, the
+ordering replies and the back-pressure at the west port.
 
 ZA geometry
 -----------
@@ -397,7 +415,20 @@ core request to reply                               2       4
 completion to its report                            2       exact
 =================================================== ======= =====
 
-With ``uop_ready`` high and no hazards the block sustains one outer product (four micro-ops) every two cycles.
+The bounds hold with ``single`` = 0. With ``single`` = 1 an outer product takes four transfers at the east port, and
+the paths behind one move later (release 1.4):
+
+=================================================== ======= =====
+path, ``single`` = 1                                latency bound
+=================================================== ======= =====
+slot 0 to its first micro-op at the east port       6       10
+slot 1, behind a single-micro-op instruction        7       10
+slot 1, behind an outer product                     10      10
+slot 1, behind a configuration packet               7       10
+=================================================== ======= =====
+
+With ``uop_ready`` high and no hazards the block sustains one outer product (four micro-ops) every two cycles, and
+with ``single`` = 1 one micro-op a cycle: one outer product every four cycles.
 
 Rules the cluster and the array keep
 ------------------------------------
