@@ -800,3 +800,62 @@ single-synth: $(SINGLE_NETLIST)
 
 $(SINGLE_NETLIST): $(SINGLE_SRC)/design.json tools/synth.tcl $(SDC_FILES) | $(LIB_FILES)
 	$(MAKE) synth BUILD=$(SINGLE_DIR) LIB_DIR=$(LIB_DIR) DESIGN_JSON=$(SINGLE_SRC)/design.json
+
+# the ECO on release 1.3's layout: the change file, derived by scripts/eco_cones.py and checked by it against the
+# patched RTL's netlist, applied by the metal-only stage
+SINGLE_CHANGES = eco/single/changes.txt
+SINGLE_BASE = $(FLOW_DIR)
+SINGLE_ECO = $(SINGLE_DIR)/eco
+SINGLE_REGISTER = spare_g17_flop0=u_cracker.issue_single$$_SDFFE_PP0P_
+SINGLE_BIAS = u_cracker.decode_valid=1 u_cracker.decode_upper_n[31]=0 u_cracker.decode_upper_n[30]=1 \
+    u_cracker.decode_upper_n[29]=1 u_cracker.decode_upper_n[28]=1 u_cracker.decode_upper_n[27]=1 \
+    u_cracker.decode_upper_n[26]=1 u_cracker.decode_upper_n[25]=0 u_cracker.decode_upper_n[24]=1 reset_hold=1
+SINGLE_CONES = python3 scripts/eco_cones.py --base-synth $(NETLIST) --new-synth $(SINGLE_NETLIST) --layout $(SCAN_NETLIST) \
+    --macro-model $(SCAN_MACROS) --register '$(SINGLE_REGISTER)' $(foreach bias,$(SINGLE_BIAS),--bias '$(bias)')
+.PHONY: single-cones single-cones-selftest single-eco single-slack
+
+# the changed ends, the net where the new register joins the old logic, and the layout with the change file's edits
+# against the patched RTL's netlist at every end, from random patterns (uniform, then with the decode of a
+# configuration packet of kind 2 made likely)
+single-cones: $(NETLIST) $(SINGLE_NETLIST) $(SCAN_NETLIST) | $(LIB_FILES)
+	@mkdir -p $(SINGLE_DIR)
+	$(SINGLE_CONES) --changes $(SINGLE_CHANGES) $(LIB_FILES) > $(SINGLE_DIR)/cones.txt 2>&1 || { grep -v '^  changed' $(SINGLE_DIR)/cones.txt; exit 1; }
+	grep -v '^  changed' $(SINGLE_DIR)/cones.txt
+
+# a change file that reads w28 where the decode needs w30 must fail
+single-cones-selftest: $(NETLIST) $(SINGLE_NETLIST) $(SCAN_NETLIST) | $(LIB_FILES)
+	@mkdir -p $(SINGLE_DIR)/selftest
+	sed 's/^join spare_g18_nor2 B net1473/join spare_g18_nor2 B _005179_/' $(SINGLE_CHANGES) > $(SINGLE_DIR)/selftest/changes.txt
+	test $$(diff $(SINGLE_CHANGES) $(SINGLE_DIR)/selftest/changes.txt | grep -c '^>') = 1
+	if $(SINGLE_CONES) --changes $(SINGLE_DIR)/selftest/changes.txt $(LIB_FILES) > $(SINGLE_DIR)/selftest/cones.txt 2>&1; then \
+	    echo "the cone check passed a change file with a wrong decode input"; exit 1; fi
+	grep '^FAIL the change file' $(SINGLE_DIR)/selftest/cones.txt
+	@echo "the cone check failed on the change file with a wrong decode input, as it must"
+
+# the change file applied to release 1.3's final layout
+single-eco: $(SINGLE_ECO)/final.def
+
+$(SINGLE_ECO)/final.def: $(SINGLE_CHANGES) $(SINGLE_BASE)/final.def $(SINGLE_BASE)/final.gds flow/eco_metal.tcl scripts/eco_splice.py
+	$(MAKE) eco-layout ECO_BASE=$(SINGLE_BASE) ECO_CHANGES=$(SINGLE_CHANGES) ECO_OUT=$(SINGLE_ECO)
+
+# slack through every changed net before and after, in both modes, the clock arrivals on the leaf that took the new
+# register, and the worst paths of the register and of the pair decision that it drives
+SINGLE_CLOCK_LEAF = clknet_leaf_154_clk
+SINGLE_FLOP = spare_g17_flop0
+SINGLE_SPLIT_NET = _016625_
+SINGLE_SPLIT_BASE = _016625_
+
+single-slack: $(SINGLE_ECO)/final.def $(FAST_LIB_FILES) | $(LIB_FILES)
+	@status=0; pids=; \
+	for mode in func shift; do \
+	    for side in before:$(SINGLE_BASE):$(SINGLE_SPLIT_BASE): after:$(SINGLE_ECO):$(SINGLE_SPLIT_NET):$(SINGLE_FLOP); do \
+	        name=$${side%%:*}; rest=$${side#*:}; db=$${rest%%:*}; rest=$${rest#*:}; net=$${rest%%:*}; flop=$${rest#*:}; \
+	        INPUT_DB=$$db/final.odb ECO_NETS=$(SINGLE_ECO)/work/changed_nets.txt ECO_CLOCK_NETS=$(SINGLE_CLOCK_LEAF) \
+	            ECO_REGISTERS=$$flop ECO_REPORT_NETS=$$net SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	            $(PNR_EXE) -exit -no_splash -threads 3 scripts/eco_net_slack.tcl > $(SINGLE_ECO)/slack_$${mode}_$$name.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(SINGLE_ECO)/slack_*.log; exit 1; fi; \
+	python3 scripts/eco_slack_table.py --base $(SINGLE_ECO) | tee $(SINGLE_ECO)/slack.txt

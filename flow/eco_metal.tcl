@@ -44,7 +44,8 @@ set number 0
 while {[gets $changes line] >= 0} {
     incr number
     set where "$::env(ECO_CHANGES):$number"
-    set words [regexp -all -inline {\S+} $line]
+    # a '#' starts a comment, which runs to the end of the line
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
     if {![llength $words]} continue
     set verb [lindex $words 0]
     if {![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb]} {
@@ -151,6 +152,13 @@ detailed_route -output_drc $work_dir/eco_metal_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 set markers [detailed_route_num_drvs]
 puts "eco route markers: $markers"
+# a further call starts from the wires left and repairs the last markers; two such calls at most
+for {set call 2} {$markers > 0 && $call <= 3} {incr call} {
+    detailed_route -output_drc $work_dir/eco_metal_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    set markers [detailed_route_num_drvs]
+    puts "eco route markers after call $call: $markers"
+}
 
 # the routed copy, whose changed nets the splice takes
 if {[llength [$block getInsts]] != $instance_count} {
