@@ -150,6 +150,12 @@ $(CONGESTION_PNG): $(FLOW_DIR)/5_1_groute.def flow/congestion_picture.tcl flow/s
 	INPUT_DEF=$(FLOW_DIR)/5_1_groute.def OUTPUT_PNG=$@ $(PICTURE) flow/congestion_picture.tcl > $(LOG_DIR)/congestion_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion_picture.log; exit 1; }
 
+# spares that a change puts to use: a file of their instance names, which every check that leaves the other spares
+# out counts as design cells. Empty, the default, leaves every spare out, as release 1.3 does
+SPARES_USED ?=
+export SPARES_USED
+SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+
 # own measures of the tree and of the threshold voltages, on the latest database unless told
 REPORT_DB ?= $(FINAL).odb
 
