@@ -402,10 +402,11 @@ check-floorplan-selftest: $(PLACED).def
 
 # spare groups: content, ties, reach over the rows and share of the area, and each spare where detailed placement
 # fixed it
-SPARE_CHECK = python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(PLACED).def
+SPARE_REFERENCE ?= $(PLACED).def
+SPARE_CHECK = python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(SPARE_REFERENCE) $(SPARES_USED_OPTION)
 SPARE_SELFTEST_DIR = $(BUILD)/selftest/spares
 
-spare-check: $(FINAL).def $(PLACED).def
+spare-check: $(FINAL).def $(SPARE_REFERENCE)
 	@mkdir -p $(REPORT_DIR)
 	$(SPARE_CHECK) --def $(FINAL).def --report $(REPORT_DIR)/spares.txt --groups $(REPORT_DIR)/spare_groups.csv \
 	    $(CELL_LEFS) $(MACRO_LEFS)

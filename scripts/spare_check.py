@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
 import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares_used  # noqa: E402
 
 
 def fail_hard(message):
@@ -119,6 +123,18 @@ def groups_of(components):
     return groups
 
 
+def numbered(names):
+    """group names as runs of consecutive numbers: spare_g00 to spare_g55, spare_g57"""
+    numbers = sorted(int(name[len("spare_g"):]) for name in names)
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"spare_g{low:02d}" if low == high else f"spare_g{low:02d} to spare_g{high:02d}" for low, high in runs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -126,18 +142,27 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
     parser.add_argument("--groups", help="CSV of each group's box, written for the integration notes")
+    parser.add_argument("--spares-used", help="file of the spares that a change puts to use")
     parser.add_argument("lefs", nargs="+")
     options = parser.parse_args()
 
     values, group_content = read_settings(options.settings)
     masters = read_lefs(options.lefs)
+    try:
+        used = spares_used.read(options.spares_used)
+    except (OSError, ValueError) as error:
+        fail_hard(error)
     dbu, rows, components, pin_net, spare_nets = read_def(options.def_file)
     _, _, reference_components, _, reference_nets = read_def(options.reference)
     groups = groups_of(components)
     failures = []
     lines = []
+    for name in used:
+        if name not in components:
+            failures.append(f"{name}: in use, but no such spare")
 
-    # content and ties
+    # content and ties. A spare in use keeps its cell and place, and its pins may leave the ties; a tie net whose
+    # tie cell is in use may reach design pins
     for group, cells in sorted(groups.items()):
         if set(cells) != set(group_content):
             failures.append(f"{group}: holds {sorted(cells)}, not {sorted(group_content)}")
@@ -150,6 +175,24 @@ def main():
                 continue
             if status != "FIXED":
                 failures.append(f"{name}: {status}, not fixed")
+            if name in used:
+                idle = True
+                for pin in sorted(masters[master]["inputs"]):
+                    net = pin_net.get((name, pin))
+                    if net is None:
+                        failures.append(f"{name}/{pin}: input floats")
+                    idle = idle and pin in ties and net == f"{group}_{ties[pin]}"
+                for pin in sorted(masters[master]["outputs"]):
+                    tie = {"tielo": ("L", f"{group}_lo"), "tiehi": ("H", f"{group}_hi")}.get(kind)
+                    net = pin_net.get((name, pin))
+                    if tie and pin == tie[0]:
+                        idle = idle and net == tie[1] and all(
+                            instance.startswith(group + "_") for instance, _ in spare_nets.get(net, []))
+                    else:
+                        idle = idle and net is None
+                if idle:
+                    failures.append(f"{name}: in use, but its pins are where its group put them")
+                continue
             for pin in sorted(masters[master]["inputs"]):
                 net = pin_net.get((name, pin))
                 if net is None:
@@ -166,6 +209,8 @@ def main():
                     failures.append(f"{name}/{pin}: output on {net}")
         for level in ("lo", "hi"):
             net = f"{group}_{level}"
+            if f"{group}_tie{level}" in used:
+                continue
             for instance, pin in spare_nets.get(net, []):
                 if not instance.startswith(group + "_"):
                     failures.append(f"{net}: joins {instance}/{pin}")
@@ -186,8 +231,15 @@ def main():
             if (before[0], before[2], before[3], before[4]) != (after[0], after[2], after[3], after[4]):
                 failures.append(f"{name}: {before[0]} at ({before[2]}, {before[3]}) {before[4]} became "
                                 f"{after[0]} at ({after[2]}, {after[3]}) {after[4]}")
+
+    def idle_pins(net, pins):
+        tie_in_use = re.sub(r"_(lo|hi)$", r"_tie\1", net) in used
+        return [(instance, pin) for instance, pin in pins or []
+                if instance not in used and (instance.startswith("spare_") or not tie_in_use)]
+
     for net in sorted(set(reference_nets) | set(spare_nets)):
-        if reference_nets.get(net) != spare_nets.get(net):
+        if idle_pins(net, reference_nets.get(net)) != idle_pins(net, spare_nets.get(net)) or \
+                (net in reference_nets) != (net in spare_nets):
             failures.append(f"{net}: pins changed since {options.reference}")
 
     # reach over the rows
@@ -224,11 +276,12 @@ def main():
     if worst[0] > values["spare_limit"]:
         failures.append(f"row point ({worst[1]:.2f}, {worst[2]:.2f}) is {worst[0]:.2f} um from every group")
 
-    # area, counted apart from the design's cells
+    # area, counted apart from the design's cells, which include the spares in use
     fill = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAP\w*)_ASAP7")
     spare_area = 0.0
     design_area = 0.0
     design_cells = 0
+    counted = 0
     for name, entry in components.items():
         master = masters.get(entry[0])
         if master is None:
@@ -236,15 +289,23 @@ def main():
         if master["class"] != "CORE" or fill.match(entry[0]):
             continue
         area = master["size"][0] * master["size"][1]
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             spare_area += area
         else:
             design_area += area
             design_cells += 1
+            counted += name in used
     share = 100 * spare_area / design_area
-    lines.append(f"spare cells {len(spares)} ({spare_area:.1f} um2), design cells {design_cells} "
+    lines.append(f"spare cells {len(spares) - counted} ({spare_area:.1f} um2), design cells {design_cells} "
                  f"({design_area:.1f} um2), spare share {share:.2f}% (bounds {values['spare_area_low_pct']} to "
                  f"{values['spare_area_high_pct']}%)")
+    lines.append(f"spares in use counted as design cells: {counted}"
+                 + (f" ({', '.join(f'{name} {components[name][0]}' for name in used if name in components)})"
+                    if counted else ""))
+    touched = sorted({re.match(r"spare_g\d+", name).group(0) for name in used} & set(groups))
+    untouched = sorted(set(groups) - set(touched))
+    lines.append(f"groups left untouched: {len(untouched)} of {len(groups)}"
+                 + (f" ({numbered(untouched)}); in use: {', '.join(touched)}" if touched else ""))
     if not values["spare_area_low_pct"] <= share <= values["spare_area_high_pct"]:
         failures.append(f"spare share {share:.2f}%")
     for kind in group_content:
