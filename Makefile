@@ -447,7 +447,7 @@ $(SCAN_CELLS): $(SCAN_NETLIST) scripts/liberty_models.py $(SCAN_MACROS) | $(LIB_
 # $(1) netlist, $(2) folder: the chains traced from the netlist, then the shift; the run's exit status is kept
 define scan_shift
 	@mkdir -p $(2)
-	python3 scripts/scan_chains.py --spares 'spare_*' --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
+	python3 scripts/scan_chains.py --spares 'spare_*' $(SPARES_USED_OPTION) --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
 	    || { cat $(2)/scan_sim.log; exit 1; }
 	$(call SIM_RUN,scan_shift_tb,$(2),tests/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_MACROS) $(1)) >> $(2)/scan_sim.log 2>&1; \
 	    echo $$? > $(2)/scan_sim.exit

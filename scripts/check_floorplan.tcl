@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 if {[info exists ::env(INPUT_DEF)]} {
     read_lef $::env(TECH_LEF)
@@ -10,6 +11,7 @@ if {[info exists ::env(INPUT_DEF)]} {
     read_db $::env(INPUT_DB)
 }
 set block [ord::get_db_block]
+spares_used $block
 set dbu [expr {double([$block getDefUnits])}]
 proc um {value} { expr {$value / $::dbu} }
 
@@ -203,13 +205,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend lengths $length
 }
-# spare flops hold their scan enable off and join no chain
+# spare flops hold their scan enable off and join no chain, unless a change uses them
 set flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst $cells {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    if {[string match $spare_pattern [$inst getName]]} { incr spare_flops } else { incr flops }
+    if {[spare_apart [$inst getName]]} { incr spare_flops } else { incr flops }
+    if {[spare_in_use [$inst getName]]} { incr used_flops }
 }
+puts "spare flops in use counted as scan flops: $used_flops"
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 verdict scan_chains [expr {[llength $broken] == 0 && [llength $lengths] == $scan_chains && $spread >= 0 && $spread <= 1 && [dict size $visited] == $flops && $flops > 0}] \
     "[llength $lengths] chains of [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops, [dict size $visited] of $flops scan flops, $spare_flops spares apart[expr {[llength $broken] ? "; [lrange $broken 0 3]" : ""}]"

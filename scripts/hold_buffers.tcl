@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 set block [ord::get_db_block]
+spares_used $block
 set dbu [$block getDefUnits]
 
 # parasitics from the most that the database holds
@@ -199,8 +201,10 @@ set flops 0
 set chain_branches {}
 set heads {}
 set predecessor {}
+set used_flops 0
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [spare_apart [$inst getName]]} continue
+    if {[spare_in_use [$inst getName]]} { incr used_flops }
     set source [scan_source $inst]
     if {[string match scan_in* $source]} {
         dict set heads [$inst getName] $source
@@ -211,7 +215,7 @@ foreach inst [$block getInsts] {
     incr flops
 }
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [spare_apart [$inst getName]]} continue
     set current $inst
     while {[dict exists $predecessor [$current getName]]} { set current [dict get $predecessor [$current getName]] }
     dict set chain_branches [dict get $heads [$current getName]] [clock_gate $inst] 1
@@ -219,3 +223,4 @@ foreach inst [$block getInsts] {
 set fewest 0
 dict for {chain branches} $chain_branches { incr fewest [expr {[dict size $branches] - 1}] }
 puts "scan chains: [dict size $chain_branches] chains of $flops flops, $changes hops between clock-gate branches, $fewest at the fewest"
+puts "spare flops in use counted as scan flops: $used_flops"

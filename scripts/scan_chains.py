@@ -6,6 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_models  # noqa: E402
+import spares_used  # noqa: E402
 
 VERILOG_TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=])")
 
@@ -130,10 +131,18 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--output', required=True, help='SystemVerilog include with the chain table')
     parser.add_argument('--spares', help='pattern of spare flops, which hold their scan enable off and join no chain')
+    parser.add_argument('--spares-used', help='file of the spares that a change puts to use, whose flops join a chain')
     parser.add_argument('liberty', nargs='+')
     arguments = parser.parse_args()
 
+    try:
+        used = spares_used.read(arguments.spares_used)
+    except (OSError, ValueError) as error:
+        sys.exit(f'FAIL {error}')
     ports, instances, aliases = read_netlist(arguments.netlist)
+    missing = [name for name in used if name not in instances]
+    if missing:
+        sys.exit(f'FAIL spares in use not in the netlist: {", ".join(missing)}')
     cells = liberty_models.read_cells(arguments.liberty, {cell for cell, _ in instances.values()})
     scan_cells = {name: scan_behaviour(cell) for name, cell in cells.items()}
     scan_cells = {name: behaviour for name, behaviour in scan_cells.items() if behaviour}
@@ -150,7 +159,9 @@ def main():
     count = ports['scan_out'][1]
     flops = {name for name, (cell, _) in instances.items() if cell in scan_cells}
     spares = {name for name in flops if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)}
+    spares -= set(used)
     flops -= spares
+    counted = sorted(flops & set(used))
     chained = {}
     lengths = []
     inverts = []
@@ -220,7 +231,8 @@ def main():
     if shared:
         print(f'FAIL {len(shared)} scan flops on more than one chain, such as {shared[0]}')
     print(f'{len(flops)} scan flops, {len(chained)} on chains, chains of {min(lengths)} to {max(lengths)}, '
-          f'{len(spares)} spare flops left out')
+          f'{len(spares)} spare flops left out, {len(counted)} spare flops in use counted as scan flops'
+          + (f' ({", ".join(counted)})' if counted else ''))
 
     if unchained or shared:
         traced = [False] * count

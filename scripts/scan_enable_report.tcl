@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 set block [ord::get_db_block]
+spares_used $block
 
 # parasitics from the most that the database holds
 set routed 0
@@ -34,16 +36,19 @@ proc verdict {item ok text} {
 # scan enables of the scan flops and test enables of the clock gates, both on pin SE
 set enable_pins {}
 set gate_pins 0
+set used_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(SDF|ICG)} $master] || [string match $spare_pattern [$inst getName]]} continue
+    if {![regexp {^(SDF|ICG)} $master] || [spare_apart [$inst getName]]} continue
     set iterm [$inst findITerm SE]
     if {$iterm eq "NULL"} continue
+    if {[spare_in_use [$inst getName]]} { incr used_flops }
     dict set enable_pins "[string map {\\ {}} [$inst getName]]/SE" 1
     if {[string match ICG* $master]} { incr gate_pins }
 }
 set pin_count [dict size $enable_pins]
 set flop_pins [expr {$pin_count - $gate_pins}]
+puts "spare flops in use counted as scan flops: $used_flops"
 
 # the scan_en tree through its buffers, and the nets that reach the pins
 set port [$block findBTerm scan_en]
