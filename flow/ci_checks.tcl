@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scripts spares_used.tcl]
 foreach library $::env(LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+spares_used $block
 set failures {}
 
 # the mode's constraints read without a name that matches nothing; with scan_en held high an ICG passes
@@ -14,15 +16,24 @@ if {$::env(MODE) ne "func"} {
     puts "CI PASS $::env(MODE)"
     exit
 }
-# the spare flops hold their clock tied off, and are the only unclocked registers allowed
+# the spare flops hold their clock tied off, and are the only unclocked registers allowed; a spare flop in use is
+# clocked as any other register
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
-set spare_pins [regexp -all -line "^  [string map {* {[0-9a-z_]*}} $spare_pattern]/CLK\$" $text]
-set spare_flops [llength [get_cells -quiet $spare_pattern -filter is_sequential]]
-if {$spare_pins == $spare_flops} {
-    regsub -all -line "^  [string map {* {[0-9a-z_]*}} $spare_pattern]/CLK\n?" $text {} text
-    regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\.\n?" $text {} text
-    puts "$spare_flops spare flops left unclocked"
+set idle_pins {}
+set used_flops 0
+foreach cell [get_cells -quiet $spare_pattern -filter is_sequential] {
+    set name [get_full_name $cell]
+    if {[spare_apart $name]} { dict set idle_pins "  $name/CLK" 1 } else { incr used_flops }
 }
+set lines [split $text \n]
+set kept [lmap line $lines { expr {[dict exists $idle_pins $line] ? [continue] : $line} }]
+set spare_pins [expr {[llength $lines] - [llength $kept]}]
+if {$spare_pins == [dict size $idle_pins]} {
+    set text [join $kept \n]
+    regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\.\n?" $text {} text
+    puts "$spare_pins spare flops left unclocked"
+}
+puts "spare flops in use counted as registers: $used_flops"
 set text [string trim $text]
 if {$text ne ""} {
     lappend failures "check_setup reports:\n$text"

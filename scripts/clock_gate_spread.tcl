@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 foreach library $::env(LIB_FILES) {
     read_liberty $library
@@ -12,6 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # extracted wires once routed, else the placement estimate that the tree builder works from
 set block [ord::get_db_block]
+spares_used $block
 set dbu [$block getDefUnits]
 set routed 0
 foreach net [$block getNets] {
@@ -68,13 +70,15 @@ proc gate_of {net} {
     return $gate
 }
 
-# every register and SRAM clock pin
+# every register and SRAM clock pin, and the spare flops in use
 set sinks {}
+set used_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]] || [spare_apart [$inst getName]]} continue
+    if {[spare_in_use [$inst getName]]} { incr used_flops }
     lassign [centre [$inst getBBox]] x y
     lappend sinks [list $name [gate_of [$iterm getNet]] $x $y [arrival $name]]
 }
@@ -82,6 +86,7 @@ set times [lmap sink $sinks { lindex $sink 4 }]
 set earliest [tcl::mathfunc::min {*}$times]
 set latest [tcl::mathfunc::max {*}$times]
 puts [format "%d clock sinks, arrival %.1f to %.1f ps, skew %.1f ps" [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+puts "spare flops in use counted as clock sinks: $used_flops"
 
 # sinks by gate
 set gates [dict create]

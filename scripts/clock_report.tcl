@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 # one scene a corner, SRAM Liberty in each
 set corners {ss tt ff}
@@ -16,8 +17,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-# parasitics from the most that the database holds
 set block [ord::get_db_block]
+spares_used $block
+
+# parasitics from the most that the database holds
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
@@ -59,11 +62,13 @@ foreach inst [$block getInsts] {
     }
     lappend macros [get_full_name [get_cells -of_objects $pin]]
 }
-# spare flops have their clock tied off
+# spare flops have their clock tied off, unless a change uses them
 set spare_flops 0
+set used_flops 0
 set registers [lmap pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[string match $spare_pattern $cell]} { incr spare_flops; continue }
+    if {[spare_apart $cell]} { incr spare_flops; continue }
+    if {[spare_in_use $cell]} { incr used_flops }
     expr {$cell in $macros ? [continue] : $pin}
 }]
 set data_inputs [lmap port [all_inputs] {
@@ -105,6 +110,7 @@ foreach pin [concat $registers $macro_pins] {
     lappend depths $depth
 }
 puts "[llength $registers] register clock pins, $spare_flops spare flops left out, [llength $macro_pins] SRAM clock pins, $gates clock gates and $clones copies of them"
+puts "spare flops in use counted as registers: $used_flops"
 puts "tree depth in cells from clk to a sink: [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths]"
 puts "[llength $port_registers] port registers"
 
