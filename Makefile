@@ -381,8 +381,10 @@ slack: $(FINAL).def
 early: $(PLACED).def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED).def --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
-check-floorplan: $(PLACED).odb
-	INPUT_DB=$(PLACED).odb $(PNR) scripts/check_floorplan.tcl
+FLOORPLAN_DB ?= $(PLACED).odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	INPUT_DB=$(FLOORPLAN_DB) $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan-selftest: $(PLACED).def
 	rm -rf $(BUILD)/selftest
@@ -698,6 +700,22 @@ eco-layout: | $(LIB_FILES)
 	@start=$$(cat $(ECO_WORK)/start); \
 	echo "run time: $$(( $$(cat $(ECO_WORK)/routed) - start )) s to route, $$(( $$(cat $(ECO_WORK)/written) - start )) s with the DEF, GDS and netlist" \
 	    | tee -a $(ECO_OUT)/eco_report.txt
+
+# the own checks that apply to a metal-only change, on the layout in ECO_OUT with the spares in use counted as design
+# cells. The floorplan check reads the change's final database: the change has no placed database of its own, and
+# the base's lacks the change's connections, such as a spare flop stitched into a chain, while outline, macros,
+# keep-outs and pins read the same from the final one. The base is taken as it is (-o), so nothing of it is built
+.PHONY: single-checks
+SINGLE_CHECKS = spare-check scan-sim clock-report scan-enable-report check-floorplan gate-enables vt-share bus-plan
+SINGLE_SPARES = eco/single/spares_used.txt
+
+single-checks:
+	test -f $(ECO_OUT)/final.def && test -f $(ECO_OUT)/final.odb && test -f $(ECO_OUT)/$(TOP).v && test -f $(ECO_BASE)/final.def
+	mkdir -p $(ECO_OUT)/scan
+	$(MAKE) -k -o $(ECO_BASE)/final.def $(SINGLE_CHECKS) SPARES_USED=$(or $(SPARES_USED),$(SINGLE_SPARES)) \
+	    FINAL=$(ECO_OUT)/final REPORT_DB=$(ECO_OUT)/final.odb FLOORPLAN_DB=$(ECO_OUT)/final.odb \
+	    SPARE_REFERENCE=$(ECO_BASE)/final.def SCAN_DIR=$(ECO_OUT)/scan SCAN_NETLIST=$(ECO_OUT)/$(TOP).v \
+	    REPORT_DIR=$(ECO_OUT)/reports LOG_DIR=$(ECO_OUT)/logs
 
 # the base layers of both GDS files by XOR, and every instance's cell, place and orientation in both DEF files
 eco-check:

@@ -157,13 +157,13 @@ foreach bterm [$block getBTerms] {
 if {$lowest_ingress <= $highest_ordering} { lappend wrong "an in_ pin at or below an ord_ pin" }
 verdict pin_sides [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? "[llength $wrong]: [lrange $wrong 0 4]" : "every port on its edge and layer"}]
 
-# scan chains: traced from each scan_in through SI and QN to its scan_out, across the buffers of repair
+# scan chains: traced from each scan_in through SI and QN to its scan_out, across the buffers and inverters of repair
 proc buffered {net} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
@@ -231,11 +231,14 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
     }
 }
