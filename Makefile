@@ -661,19 +661,17 @@ FORCE:
 
 # metal-only ECO: the edits of a change file applied to a routed layout, whose changed nets alone are routed again
 # with every other wire held. ECO_BASE holds the layout's final.def and final.gds, and ECO_OUT gets the new DEF, GDS,
-# database and netlist, the reports and the sign-off runs
-.PHONY: eco-metal eco-layout eco-check eco-signoff eco-check-selftest
+# database and netlist, the reports and the sign-off runs. The sign-off's frozen check judges that the change is
+# metal-only
+.PHONY: eco-metal eco-layout eco-signoff
 
 ECO_BASE ?= $(FLOW_DIR)
 ECO_OUT ?= $(BUILD)/eco
 ECO_WORK = $(ECO_OUT)/work
-ECO_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 ECO_SPLICE = python3 scripts/eco_splice.py
-ECO_BASE_CHECK = $(PYTHON_EXE) scripts/eco_base_check.py --layer-map $(ECO_LAYER_MAP) --threads $(THREADS)
 
 eco-metal:
 	$(MAKE) eco-layout
-	$(MAKE) eco-check
 	$(MAKE) eco-signoff
 
 eco-layout: | $(LIB_FILES)
@@ -717,12 +715,6 @@ single-checks:
 	    SPARE_REFERENCE=$(ECO_BASE)/final.def SCAN_DIR=$(ECO_OUT)/scan SCAN_NETLIST=$(ECO_OUT)/$(TOP).v \
 	    REPORT_DIR=$(ECO_OUT)/reports LOG_DIR=$(ECO_OUT)/logs
 
-# the base layers of both GDS files by XOR, and every instance's cell, place and orientation in both DEF files
-eco-check:
-	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_OUT)/final.gds \
-	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_OUT)/final.def | tee $(ECO_OUT)/base_check.txt
-	@tail -n 1 $(ECO_OUT)/base_check.txt | grep -q '^base layers and instances: PASS'
-
 # the whole sign-off on the changed layout, with its own frozen check against the base: the same cells in the same
 # places and the same base layers. ECO_SYNTH is the base layout's synthesized netlist
 ECO_SYNTH ?= $(SYNTH_DIR)
@@ -730,35 +722,6 @@ ECO_SYNTH ?= $(SYNTH_DIR)
 eco-signoff:
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -D synth=$(ECO_SYNTH) \
 	    --out $(ECO_OUT)/signoff -j $(THREADS)
-
-# the base against itself must pass; a copy of its DEF with one cell resized, a copy of its GDS with one gate
-# shape moved, and a GDS that is not there must each fail
-ECO_SELFTEST_DIR = $(BUILD)/selftest/eco_check
-
-eco-check-selftest:
-	rm -rf $(ECO_SELFTEST_DIR)
-	mkdir -p $(ECO_SELFTEST_DIR)
-	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_BASE)/final.gds \
-	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/same.txt \
-	    || { cat $(ECO_SELFTEST_DIR)/same.txt; exit 1; }
-	tail -n 1 $(ECO_SELFTEST_DIR)/same.txt
-	sed '0,/^    - \(\S*\) BUFx2_ASAP7_75t_L /s//    - \1 BUFx3_ASAP7_75t_L /' $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/resized.def
-	diff $(ECO_BASE)/final.def $(ECO_SELFTEST_DIR)/resized.def | grep -c '^[<>]' | grep -qx 2
-	$(PYTHON_EXE) tests/eco/move_shape.py --input $(ECO_BASE)/final.gds --output $(ECO_SELFTEST_DIR)/moved.gds --layer 7/0
-	@for case in 'resized:differ in cell' 'moved:Gate drawing (7/0)' 'missing:cannot compare'; do \
-	    name=$${case%%:*}; gds=$(ECO_BASE)/final.gds; def=$(ECO_BASE)/final.def; \
-	    case $$name in \
-	        resized) def=$(ECO_SELFTEST_DIR)/resized.def ;; \
-	        moved) gds=$(ECO_SELFTEST_DIR)/moved.gds ;; \
-	        missing) gds=$(ECO_SELFTEST_DIR)/absent.gds ;; \
-	    esac; \
-	    if $(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $$gds --base-def $(ECO_BASE)/final.def \
-	        --eco-def $$def > $(ECO_SELFTEST_DIR)/$$name.txt 2>&1; then \
-	        cat $(ECO_SELFTEST_DIR)/$$name.txt; echo "the base-layer check passed the $$name copy"; exit 1; fi; \
-	    grep -F "$${case#*:}" $(ECO_SELFTEST_DIR)/$$name.txt | grep '^FAIL' || { cat $(ECO_SELFTEST_DIR)/$$name.txt; exit 1; }; \
-	    tail -n 1 $(ECO_SELFTEST_DIR)/$$name.txt; \
-	done
-	@echo "the base-layer check failed on the resized cell, the moved shape and the missing GDS, as it must"
 
 # trial: live gates near spare groups, one in each part of the core, on paths with this much slack at least, each
 # taken over by the spare of its function in the nearest group. The pick writes the change file and the pins to follow

@@ -298,7 +298,7 @@ every macro and cell, the sign-off measured a stress run at 2.2% to 2.3%, and th
      - medium
      - the router's incremental detailed routing on a routed database moved the wires of 30 nets that no edit touched, 13 of them clock leaves, with no marker
      - the ECO stage holds every other routed net as fixed special wiring in a session of its own and splices the changed nets' wiring into the base DEF; its report compares every other net's wiring
-     - runs/r25-eco-trial.rst, ``make eco-check``
+     - runs/r25-eco-trial.rst, the report of ``make eco-layout``
    * - R13-2
      - medium
      - the ECO stage reads the DEF, which does not hold the per-net layer ranges that keep each bus to its layer pair, so a changed bus net would be routed on any signal layer

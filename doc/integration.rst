@@ -385,10 +385,7 @@ A gate is taken over by leaving its output pin, which frees the net, and joining
 which takes the spare's inputs off their tie net. The stage changes connections only, so no instance is added,
 removed, moved, resized or turned. It routes the changed nets alone, on the flow's signal layers, with every other
 wire held, and writes the DEF, the GDS, the database and the netlist of the changed layout into the output folder.
-``make eco-metal`` then runs ``make eco-check``, which compares the base layers of the two GDS files by XOR and every
-instance's cell, place and orientation in the two DEF files. The base layers are well, P_SUB, fin, Active, Nselect,
-Pselect, SDT, LVT, SLVT, SRAMVT, Gate, Dummy, GCut, LIG, LISD, V0 and M1 of the kit's layer map, since the router
-lays signal wires from M2 up. Last it runs ``make eco-signoff``, the whole sign-off on the changed layout with
+``make eco-metal`` then runs ``make eco-signoff``, the whole sign-off on the changed layout with
 signoff/pungwe_seq_eco.toml, whose frozen check holds the base's cells and their places, the pins, the outline and
 the base layers. The trial on a copy of the r23 layout is recorded in runs/r25-eco-trial.rst.
 
