@@ -41,6 +41,9 @@ export ROUTER_SETUP
 BUS_ROUTING = tools/bus_routing.tcl
 export BUS_ROUTING
 
+# the same ranges read back from a database, for the ECO stage, whose session reads the DEF
+NET_RANGES = tools/net_ranges.tcl
+
 # pictures: the router draws none
 OPENROAD_EXE = openroad
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -threads $(THREADS)
