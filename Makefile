@@ -660,10 +660,10 @@ model:
 FORCE:
 
 # metal-only ECO: the edits of a change file applied to a routed layout, whose changed nets alone are routed again
-# with every other wire held. ECO_BASE holds the layout's final.def and final.gds, and ECO_OUT gets the new DEF, GDS,
-# database and netlist, the reports and the sign-off runs. The sign-off's frozen check judges that the change is
-# metal-only
-.PHONY: eco-metal eco-layout eco-signoff
+# with every other wire held. ECO_BASE holds the layout's final.def, final.gds and final.odb, and ECO_OUT gets the new
+# DEF, GDS, database and netlist, the reports and the sign-off runs. The sign-off's frozen check judges that the change
+# is metal-only
+.PHONY: eco-metal eco-layout eco-signoff eco-range-selftest
 
 ECO_BASE ?= $(FLOW_DIR)
 ECO_OUT ?= $(BUILD)/eco
@@ -674,18 +674,26 @@ eco-metal:
 	$(MAKE) eco-layout
 	$(MAKE) eco-signoff
 
+# the stage reads the router's per-net layer ranges from the base database in a session of its own, and the changed
+# clock and bus nets must keep to the ranges and spacing rules that the flow gives them
+ECO_SCRIPT ?= flow/eco_metal.tcl
+
 eco-layout: | $(LIB_FILES)
 	test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no change file"; exit 1; }
-	test -f $(ECO_CHANGES) && test -f $(ECO_BASE)/final.def && test -f $(ECO_BASE)/final.gds
+	test -f $(ECO_CHANGES) && test -f $(ECO_BASE)/final.def && test -f $(ECO_BASE)/final.gds && test -f $(ECO_BASE)/final.odb
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_WORK)
 	cp $(ECO_CHANGES) $(ECO_OUT)/changes.txt
 	@date +%s > $(ECO_WORK)/start
-	INPUT_DEF=$(ECO_BASE)/final.def ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) $(PNR) flow/eco_metal.tcl \
-	    > $(ECO_OUT)/eco_metal.log 2>&1 || { grep -v '^\[INFO ODB' $(ECO_OUT)/eco_metal.log | tail -30; exit 1; }
+	INPUT_DB=$(ECO_BASE)/final.odb OUTPUT_FILE=$(ECO_WORK)/base_ranges.txt $(PNR) $(NET_RANGES) > $(ECO_OUT)/base_ranges.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/base_ranges.log; exit 1; }
+	INPUT_DEF=$(ECO_BASE)/final.def ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) ECO_RANGES=$(ECO_WORK)/base_ranges.txt \
+	    $(PNR) $(ECO_SCRIPT) > $(ECO_OUT)/eco_metal.log 2>&1 || { grep -v '^\[INFO ODB' $(ECO_OUT)/eco_metal.log | tail -30; exit 1; }
 	@date +%s > $(ECO_WORK)/routed
 	$(ECO_SPLICE) splice --base $(ECO_BASE)/final.def --routed $(ECO_WORK)/routed.def --changed $(ECO_WORK)/changed_nets.txt \
 	    --output $(ECO_OUT)/final.def
+	$(ECO_SPLICE) ranges --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --ranges $(ECO_WORK)/net_ranges.txt \
+	    --tech-lef $(TECH_LEF) --report $(ECO_OUT)/range_report.txt
 	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_GDS=$(ECO_OUT)/final.gds $(GDS_MERGE) flow/gds.py > $(ECO_OUT)/gds.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
 	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_DB=$(ECO_OUT)/final.odb $(PNR) flow/eco_database.tcl > $(ECO_OUT)/database.log 2>&1 \
@@ -698,6 +706,23 @@ eco-layout: | $(LIB_FILES)
 	@start=$$(cat $(ECO_WORK)/start); \
 	echo "run time: $$(( $$(cat $(ECO_WORK)/routed) - start )) s to route, $$(( $$(cat $(ECO_WORK)/written) - start )) s with the DEF, GDS and netlist" \
 	    | tee -a $(ECO_OUT)/eco_report.txt
+
+# a scratch copy of the stage script hands the router M2-M3 for every changed clock and bus net, on a change that puts
+# a spare buffer's input on a spaced clock trunk held to M4-M7: the stage must refuse it
+ECO_RANGE_SELFTEST_DIR = $(BUILD)/selftest/eco_range
+
+eco-range-selftest: | $(LIB_FILES)
+	rm -rf $(ECO_RANGE_SELFTEST_DIR)
+	mkdir -p $(ECO_RANGE_SELFTEST_DIR)
+	cp flow/settings.tcl $(ECO_RANGE_SELFTEST_DIR)/
+	sed 's/^\(    lappend bus_routing changed \)$$range /\1M2-M3 /' flow/eco_metal.tcl > $(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl
+	diff flow/eco_metal.tcl $(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl | grep -c '^>' | grep -qx 1
+	if $(MAKE) eco-layout ECO_SCRIPT=$(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl ECO_CHANGES=tests/cases/eco_clock_load.txt \
+	    ECO_OUT=$(ECO_RANGE_SELFTEST_DIR)/layout > $(ECO_RANGE_SELFTEST_DIR)/eco_layout.log 2>&1; then \
+	    echo "the ECO stage passed a spaced clock trunk routed on M2-M3"; exit 1; fi
+	grep '^FAIL clknet_0__014797_: a piece of .* below M4' $(ECO_RANGE_SELFTEST_DIR)/layout/range_report.txt
+	test ! -f $(ECO_RANGE_SELFTEST_DIR)/layout/final.gds
+	@echo "the ECO stage refused a clock trunk routed off its range, as it must"
 
 # the own checks that apply to a metal-only change, on the layout in ECO_OUT with the spares in use counted as design
 # cells. The floorplan check reads the change's final database: the change has no placed database of its own, and

@@ -141,6 +141,62 @@ if {[llength $unrouted]} {
     error "[llength $unrouted] nets of the base have pins but no wires, and would be routed too: [lrange $unrouted 0 9]"
 }
 
+# layer ranges of the changed clock and bus nets, as the flow gives them. A net that the base held to a range of its
+# own (a bus on its pair, a spaced clock trunk) keeps it: the DEF does not hold it, so a session of its own read it
+# from the base database. Another clock net takes the clock layers if it reaches no register clock pin and the signal
+# layers if it does, as the router applies the flow's set_routing_layers. A net keeps its spacing rule, which the DEF
+# holds. The base's own nets are listed as well, since the range report measures by them how far a wire may leave its
+# range to reach a pin.
+set own_ranges [dict create]
+set handle [open $::env(ECO_RANGES)]
+while {[gets $handle line] >= 0} {
+    if {[string match #* $line]} continue
+    if {![regexp {^(\S+) (M[0-9]+-M[0-9]+)$} $line -> name range]} {
+        error "$::env(ECO_RANGES): cannot read '$line'"
+    }
+    dict set own_ranges $name $range
+}
+close $handle
+if {![dict size $own_ranges]} { error "$::env(ECO_RANGES) holds no layer range" }
+
+set ranges [open $work_dir/net_ranges.txt w]
+puts $ranges "# net changed kind source range rule"
+set given [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $own_ranges $plain]} {
+        set range [dict get $own_ranges $plain]
+        set source own
+    } elseif {[$net getSigType] eq "CLOCK"} {
+        set range $min_clock_layer-$max_routing_layer
+        set source clock
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set range $min_routing_layer-$max_routing_layer
+                set source signal
+                break
+            }
+        }
+    } else {
+        continue
+    }
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "bus"}]
+    set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "-" : [[$net getNonDefaultRule] getName]}]
+    set is_changed [dict exists $changed $name]
+    puts $ranges "$name $is_changed $kind $source $range $rule"
+    if {$is_changed} {
+        dict lappend given $range $name
+        puts "changed $kind net $name: $range ($source), spacing rule $rule"
+    }
+}
+close $ranges
+set bus_routing {}
+dict for {range nets} $given {
+    lappend bus_routing changed $range $nets
+}
+if {[llength $bus_routing]} { source $::env(BUS_ROUTING) }
+
 # the changed nets on the flow's layers, with the flow's capacity adjustments
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $groute_adjustments {
