@@ -302,8 +302,8 @@ every macro and cell, the sign-off measured a stress run at 2.2% to 2.3%, and th
    * - R13-2
      - medium
      - the ECO stage reads the DEF, which does not hold the per-net layer ranges that keep each bus to its layer pair, so a changed bus net would be routed on any signal layer
-     - none in this release; a change that touches a bus stage must be checked with ``make bus-plan`` on the changed layout
-     - open
+     - after release 1.3, the stage reads each net's layer range from the base's database and gives it to the changed nets again, and it stops on a changed clock or bus net that leaves its range or loses its spacing rule
+     - ``make eco-range-selftest``, the range report of ``make eco-layout``
    * - R13-3
      - low
      - the drop at the macros depends on how a macro's current enters its supply pins: joined in one node (the sign-off's model) the bound reads 2.27% and 2.32%, with an even current on each supply stripe 3.75% and 4.67% (r20)

@@ -365,9 +365,14 @@ the clock tree so that the tree and the repair buffers take their room around th
 
 The spare check checks the content and ties of every group, the reach and the share of the area, and that every
 spare stands where detailed placement fixed it. The 120 spare flops are left out of the scan chains, the clock
-report and the scan enable report, and the SLVT share counts the spares apart. The final netlist with the spares was
-proved equal to the synthesized netlist and to the RTL by the sign-off's equivalence checks of r23 (``equiv`` and
-``rtl``), and the hand-off netlist holds all 840 spares.
+report and the scan enable report, and the SLVT share counts the spares apart. A change that puts spares to use
+names them in a file (eco/single/spares_used.txt for release 1.4). With ``SPARES_USED`` set to that file, the scan
+chain trace, the clock report, the scan enable report, the SLVT share, the floorplan check's chain count, the
+hold-buffer count and the placement check of CI count them as design cells. A flop in use must then be clocked, on a
+chain and on the ``scan_en`` tree, and its clock pin enters the skew and insertion figures. The spare check lets the
+pins of a spare in use leave its ties, holds its cell and place, and fails a listed spare that is still wired as its
+group left it. The final netlist with the spares was proved equal to the synthesized netlist and to the RTL by the
+sign-off's equivalence checks of r23 (``equiv`` and ``rtl``), and the hand-off netlist holds all 840 spares.
 
 A metal-only change takes over spares with ``make eco-metal ECO_BASE=<folder> ECO_CHANGES=<file> ECO_OUT=<folder>``,
 where the base folder holds the layout's final.def, final.gds and final.odb. The change file gives one edit on each
@@ -388,6 +393,22 @@ wire held, and writes the DEF, the GDS, the database and the netlist of the chan
 ``make eco-metal`` then runs ``make eco-signoff``, the whole sign-off on the changed layout with
 signoff/pungwe_seq_eco.toml, whose frozen check holds the base's cells and their places, the pins, the outline and
 the base layers. The trial on a copy of the r23 layout is recorded in runs/r25-eco-trial.rst.
+
+Each changed net keeps the layer range and the spacing rule that the flow gives it. The DEF holds the spacing rules
+but not the per-net layer ranges of the buses (M6-M7) and of the spaced clock trunks (M4-M7), so the stage reads
+these from the base's database first. A changed clock net without a range of its own takes M4-M7 if it reaches no
+register clock pin and M2-M7 if it does, as in the flow: the clock nets of r23 that reach register clock pins carry
+43% of their wire on M2 and M3. The range report (range_report.txt in the output folder) gives each changed clock or
+bus net's wire by layer, its range and its rule. The stage stops before it writes the GDS when such a net has a
+shape above its range, has lost its rule, or reaches a pin by a piece of wire below its range that is longer than
+the base's own nets of the same kind and range have. On r23 these are 1.50 um for the buses, 2.95 um for clock nets
+on M4-M7 and none below M2 for the clock leaves. ``make eco-range-selftest`` routes a changed trunk on M2 and M3 and
+sees the stage refuse it.
+
+``make single-checks ECO_OUT=<folder>`` runs the project's own layout checks that apply to a metal-only change on
+the changed layout, with the spares in use counted: the spare check, the scan shift, the clock report, the scan
+enable report, the floorplan check, the clock gate enables, the SLVT share and the bus plan. The floorplan check
+reads the changed layout's final database there, since the change has no placed database of its own.
 
 Completion reports
 ------------------
