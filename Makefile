@@ -150,6 +150,12 @@ $(CONGESTION_PNG): $(FLOW_DIR)/5_1_groute.def flow/congestion_picture.tcl flow/s
 	INPUT_DEF=$(FLOW_DIR)/5_1_groute.def OUTPUT_PNG=$@ $(PICTURE) flow/congestion_picture.tcl > $(LOG_DIR)/congestion_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion_picture.log; exit 1; }
 
+# spares that a change puts to use: a file of their instance names, which every check that leaves the other spares
+# out counts as design cells. Empty, the default, leaves every spare out, as release 1.3 does
+SPARES_USED ?=
+export SPARES_USED
+SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+
 # own measures of the tree and of the threshold voltages, on the latest database unless told
 REPORT_DB ?= $(FINAL).odb
 
@@ -375,8 +381,10 @@ slack: $(FINAL).def
 early: $(PLACED).def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED).def --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
-check-floorplan: $(PLACED).odb
-	INPUT_DB=$(PLACED).odb $(PNR) scripts/check_floorplan.tcl
+FLOORPLAN_DB ?= $(PLACED).odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	INPUT_DB=$(FLOORPLAN_DB) $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan-selftest: $(PLACED).def
 	rm -rf $(BUILD)/selftest
@@ -396,10 +404,11 @@ check-floorplan-selftest: $(PLACED).def
 
 # spare groups: content, ties, reach over the rows and share of the area, and each spare where detailed placement
 # fixed it
-SPARE_CHECK = python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(PLACED).def
+SPARE_REFERENCE ?= $(PLACED).def
+SPARE_CHECK = python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(SPARE_REFERENCE) $(SPARES_USED_OPTION)
 SPARE_SELFTEST_DIR = $(BUILD)/selftest/spares
 
-spare-check: $(FINAL).def $(PLACED).def
+spare-check: $(FINAL).def $(SPARE_REFERENCE)
 	@mkdir -p $(REPORT_DIR)
 	$(SPARE_CHECK) --def $(FINAL).def --report $(REPORT_DIR)/spares.txt --groups $(REPORT_DIR)/spare_groups.csv \
 	    $(CELL_LEFS) $(MACRO_LEFS)
@@ -440,7 +449,7 @@ $(SCAN_CELLS): $(SCAN_NETLIST) scripts/liberty_models.py $(SCAN_MACROS) | $(LIB_
 # $(1) netlist, $(2) folder: the chains traced from the netlist, then the shift; the run's exit status is kept
 define scan_shift
 	@mkdir -p $(2)
-	python3 scripts/scan_chains.py --spares 'spare_*' --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
+	python3 scripts/scan_chains.py --spares 'spare_*' $(SPARES_USED_OPTION) --netlist $(1) --output $(2)/scan_chains.svh $(LIB_FILES) > $(2)/scan_sim.log 2>&1 \
 	    || { cat $(2)/scan_sim.log; exit 1; }
 	$(call SIM_RUN,scan_shift_tb,$(2),tests/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_MACROS) $(1)) >> $(2)/scan_sim.log 2>&1; \
 	    echo $$? > $(2)/scan_sim.exit
@@ -651,34 +660,40 @@ model:
 FORCE:
 
 # metal-only ECO: the edits of a change file applied to a routed layout, whose changed nets alone are routed again
-# with every other wire held. ECO_BASE holds the layout's final.def and final.gds, and ECO_OUT gets the new DEF, GDS,
-# database and netlist, the reports and the sign-off runs
-.PHONY: eco-metal eco-layout eco-check eco-signoff eco-check-selftest
+# with every other wire held. ECO_BASE holds the layout's final.def, final.gds and final.odb, and ECO_OUT gets the new
+# DEF, GDS, database and netlist, the reports and the sign-off runs. The sign-off's frozen check judges that the change
+# is metal-only
+.PHONY: eco-metal eco-layout eco-signoff eco-range-selftest
 
 ECO_BASE ?= $(FLOW_DIR)
 ECO_OUT ?= $(BUILD)/eco
 ECO_WORK = $(ECO_OUT)/work
-ECO_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 ECO_SPLICE = python3 scripts/eco_splice.py
-ECO_BASE_CHECK = $(PYTHON_EXE) scripts/eco_base_check.py --layer-map $(ECO_LAYER_MAP) --threads $(THREADS)
 
 eco-metal:
 	$(MAKE) eco-layout
-	$(MAKE) eco-check
 	$(MAKE) eco-signoff
+
+# the stage reads the router's per-net layer ranges from the base database in a session of its own, and the changed
+# clock and bus nets must keep to the ranges and spacing rules that the flow gives them
+ECO_SCRIPT ?= flow/eco_metal.tcl
 
 eco-layout: | $(LIB_FILES)
 	test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no change file"; exit 1; }
-	test -f $(ECO_CHANGES) && test -f $(ECO_BASE)/final.def && test -f $(ECO_BASE)/final.gds
+	test -f $(ECO_CHANGES) && test -f $(ECO_BASE)/final.def && test -f $(ECO_BASE)/final.gds && test -f $(ECO_BASE)/final.odb
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_WORK)
 	cp $(ECO_CHANGES) $(ECO_OUT)/changes.txt
 	@date +%s > $(ECO_WORK)/start
-	INPUT_DEF=$(ECO_BASE)/final.def ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) $(PNR) flow/eco_metal.tcl \
-	    > $(ECO_OUT)/eco_metal.log 2>&1 || { grep -v '^\[INFO ODB' $(ECO_OUT)/eco_metal.log | tail -30; exit 1; }
+	INPUT_DB=$(ECO_BASE)/final.odb OUTPUT_FILE=$(ECO_WORK)/base_ranges.txt $(PNR) $(NET_RANGES) > $(ECO_OUT)/base_ranges.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/base_ranges.log; exit 1; }
+	INPUT_DEF=$(ECO_BASE)/final.def ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) ECO_RANGES=$(ECO_WORK)/base_ranges.txt \
+	    $(PNR) $(ECO_SCRIPT) > $(ECO_OUT)/eco_metal.log 2>&1 || { grep -v '^\[INFO ODB' $(ECO_OUT)/eco_metal.log | tail -30; exit 1; }
 	@date +%s > $(ECO_WORK)/routed
 	$(ECO_SPLICE) splice --base $(ECO_BASE)/final.def --routed $(ECO_WORK)/routed.def --changed $(ECO_WORK)/changed_nets.txt \
 	    --output $(ECO_OUT)/final.def
+	$(ECO_SPLICE) ranges --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --ranges $(ECO_WORK)/net_ranges.txt \
+	    --tech-lef $(TECH_LEF) --report $(ECO_OUT)/range_report.txt
 	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_GDS=$(ECO_OUT)/final.gds $(GDS_MERGE) flow/gds.py > $(ECO_OUT)/gds.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
 	INPUT_DEF=$(ECO_OUT)/final.def OUTPUT_DB=$(ECO_OUT)/final.odb $(PNR) flow/eco_database.tcl > $(ECO_OUT)/database.log 2>&1 \
@@ -692,11 +707,38 @@ eco-layout: | $(LIB_FILES)
 	echo "run time: $$(( $$(cat $(ECO_WORK)/routed) - start )) s to route, $$(( $$(cat $(ECO_WORK)/written) - start )) s with the DEF, GDS and netlist" \
 	    | tee -a $(ECO_OUT)/eco_report.txt
 
-# the base layers of both GDS files by XOR, and every instance's cell, place and orientation in both DEF files
-eco-check:
-	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_OUT)/final.gds \
-	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_OUT)/final.def | tee $(ECO_OUT)/base_check.txt
-	@tail -n 1 $(ECO_OUT)/base_check.txt | grep -q '^base layers and instances: PASS'
+# a scratch copy of the stage script hands the router M2-M3 for every changed clock and bus net, on a change that puts
+# a spare buffer's input on a spaced clock trunk held to M4-M7: the stage must refuse it
+ECO_RANGE_SELFTEST_DIR = $(BUILD)/selftest/eco_range
+
+eco-range-selftest: | $(LIB_FILES)
+	rm -rf $(ECO_RANGE_SELFTEST_DIR)
+	mkdir -p $(ECO_RANGE_SELFTEST_DIR)
+	cp flow/settings.tcl $(ECO_RANGE_SELFTEST_DIR)/
+	sed 's/^\(    lappend bus_routing changed \)$$range /\1M2-M3 /' flow/eco_metal.tcl > $(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl
+	diff flow/eco_metal.tcl $(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl | grep -c '^>' | grep -qx 1
+	if $(MAKE) eco-layout ECO_SCRIPT=$(ECO_RANGE_SELFTEST_DIR)/eco_metal.tcl ECO_CHANGES=tests/cases/eco_clock_load.txt \
+	    ECO_OUT=$(ECO_RANGE_SELFTEST_DIR)/layout > $(ECO_RANGE_SELFTEST_DIR)/eco_layout.log 2>&1; then \
+	    echo "the ECO stage passed a spaced clock trunk routed on M2-M3"; exit 1; fi
+	grep '^FAIL clknet_0__014797_: a piece of .* below M4' $(ECO_RANGE_SELFTEST_DIR)/layout/range_report.txt
+	test ! -f $(ECO_RANGE_SELFTEST_DIR)/layout/final.gds
+	@echo "the ECO stage refused a clock trunk routed off its range, as it must"
+
+# the own checks that apply to a metal-only change, on the layout in ECO_OUT with the spares in use counted as design
+# cells. The floorplan check reads the change's final database: the change has no placed database of its own, and
+# the base's lacks the change's connections, such as a spare flop stitched into a chain, while outline, macros,
+# keep-outs and pins read the same from the final one. The base is taken as it is (-o), so nothing of it is built
+.PHONY: single-checks
+SINGLE_CHECKS = spare-check scan-sim clock-report scan-enable-report check-floorplan gate-enables vt-share bus-plan
+SINGLE_SPARES = eco/single/spares_used.txt
+
+single-checks:
+	test -f $(ECO_OUT)/final.def && test -f $(ECO_OUT)/final.odb && test -f $(ECO_OUT)/$(TOP).v && test -f $(ECO_BASE)/final.def
+	mkdir -p $(ECO_OUT)/scan
+	$(MAKE) -k -o $(ECO_BASE)/final.def $(SINGLE_CHECKS) SPARES_USED=$(or $(SPARES_USED),$(SINGLE_SPARES)) \
+	    FINAL=$(ECO_OUT)/final REPORT_DB=$(ECO_OUT)/final.odb FLOORPLAN_DB=$(ECO_OUT)/final.odb \
+	    SPARE_REFERENCE=$(ECO_BASE)/final.def SCAN_DIR=$(ECO_OUT)/scan SCAN_NETLIST=$(ECO_OUT)/$(TOP).v \
+	    REPORT_DIR=$(ECO_OUT)/reports LOG_DIR=$(ECO_OUT)/logs
 
 # the whole sign-off on the changed layout, with its own frozen check against the base: the same cells in the same
 # places and the same base layers. ECO_SYNTH is the base layout's synthesized netlist
@@ -705,35 +747,6 @@ ECO_SYNTH ?= $(SYNTH_DIR)
 eco-signoff:
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -D synth=$(ECO_SYNTH) \
 	    --out $(ECO_OUT)/signoff -j $(THREADS)
-
-# the base against itself must pass; a copy of its DEF with one cell resized, a copy of its GDS with one gate
-# shape moved, and a GDS that is not there must each fail
-ECO_SELFTEST_DIR = $(BUILD)/selftest/eco_check
-
-eco-check-selftest:
-	rm -rf $(ECO_SELFTEST_DIR)
-	mkdir -p $(ECO_SELFTEST_DIR)
-	$(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $(ECO_BASE)/final.gds \
-	    --base-def $(ECO_BASE)/final.def --eco-def $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/same.txt \
-	    || { cat $(ECO_SELFTEST_DIR)/same.txt; exit 1; }
-	tail -n 1 $(ECO_SELFTEST_DIR)/same.txt
-	sed '0,/^    - \(\S*\) BUFx2_ASAP7_75t_L /s//    - \1 BUFx3_ASAP7_75t_L /' $(ECO_BASE)/final.def > $(ECO_SELFTEST_DIR)/resized.def
-	diff $(ECO_BASE)/final.def $(ECO_SELFTEST_DIR)/resized.def | grep -c '^[<>]' | grep -qx 2
-	$(PYTHON_EXE) tests/eco/move_shape.py --input $(ECO_BASE)/final.gds --output $(ECO_SELFTEST_DIR)/moved.gds --layer 7/0
-	@for case in 'resized:differ in cell' 'moved:Gate drawing (7/0)' 'missing:cannot compare'; do \
-	    name=$${case%%:*}; gds=$(ECO_BASE)/final.gds; def=$(ECO_BASE)/final.def; \
-	    case $$name in \
-	        resized) def=$(ECO_SELFTEST_DIR)/resized.def ;; \
-	        moved) gds=$(ECO_SELFTEST_DIR)/moved.gds ;; \
-	        missing) gds=$(ECO_SELFTEST_DIR)/absent.gds ;; \
-	    esac; \
-	    if $(ECO_BASE_CHECK) --base-gds $(ECO_BASE)/final.gds --eco-gds $$gds --base-def $(ECO_BASE)/final.def \
-	        --eco-def $$def > $(ECO_SELFTEST_DIR)/$$name.txt 2>&1; then \
-	        cat $(ECO_SELFTEST_DIR)/$$name.txt; echo "the base-layer check passed the $$name copy"; exit 1; fi; \
-	    grep -F "$${case#*:}" $(ECO_SELFTEST_DIR)/$$name.txt | grep '^FAIL' || { cat $(ECO_SELFTEST_DIR)/$$name.txt; exit 1; }; \
-	    tail -n 1 $(ECO_SELFTEST_DIR)/$$name.txt; \
-	done
-	@echo "the base-layer check failed on the resized cell, the moved shape and the missing GDS, as it must"
 
 # trial: live gates near spare groups, one in each part of the core, on paths with this much slack at least, each
 # taken over by the spare of its function in the nearest group. The pick writes the change file and the pins to follow
