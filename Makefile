@@ -372,6 +372,7 @@ signoff: $(FINAL).def $(FINAL).gds $(LAYOUT_PNG)
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) single-signoff || status=1; \
 	exit $$status
 
 slack: $(FINAL).def
@@ -825,7 +826,7 @@ SINGLE_BIAS = u_cracker.decode_valid=1 u_cracker.decode_upper_n[31]=0 u_cracker.
     u_cracker.decode_upper_n[26]=1 u_cracker.decode_upper_n[25]=0 u_cracker.decode_upper_n[24]=1 reset_hold=1
 SINGLE_CONES = python3 scripts/eco_cones.py --base-synth $(NETLIST) --new-synth $(SINGLE_NETLIST) --layout $(SCAN_NETLIST) \
     --macro-model $(SCAN_MACROS) --register '$(SINGLE_REGISTER)' $(foreach bias,$(SINGLE_BIAS),--bias '$(bias)')
-.PHONY: single-cones single-cones-selftest single-eco single-slack
+.PHONY: single-cones single-cones-selftest single-eco single-slack single-picture
 
 # the changed ends, the net where the new register joins the old logic, and the layout with the change file's edits
 # against the patched RTL's netlist at every end, from random patterns (uniform, then with the decode of a
@@ -872,3 +873,25 @@ single-slack: $(SINGLE_ECO)/final.def $(FAST_LIB_FILES) | $(LIB_FILES)
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status != 0 ]; then tail -n 5 $(SINGLE_ECO)/slack_*.log; exit 1; fi; \
 	python3 scripts/eco_slack_table.py --base $(SINGLE_ECO) | tee $(SINGLE_ECO)/slack.txt
+
+# the ECO's layout picture, the spares in use framed in black
+SINGLE_PNG = $(SINGLE_DIR)/layout.png
+
+single-picture: $(SINGLE_PNG)
+
+$(SINGLE_PNG): $(SINGLE_ECO)/final.def flow/layout_picture.py eco/single/spares_used.txt
+	INPUT_DEF=$(SINGLE_ECO)/final.def OUTPUT_PNG=$@ SPARES_USED=eco/single/spares_used.txt $(LAYOUT_DRAW) flow/layout_picture.py \
+	    > $(SINGLE_DIR)/layout_picture.log 2>&1 || { tail -20 $(SINGLE_DIR)/layout_picture.log; exit 1; }
+	cat $(SINGLE_DIR)/layout_picture.log
+
+# release 1.4: the patched copy, its synthesis and the ECO on the base layout, then the whole sign-off on the change
+# with its own configuration, the cone check of the change file and the own checks on the changed layout (the reset
+# check in four states runs on the patched RTL)
+.PHONY: single-signoff
+single-signoff: $(SINGLE_SRC)/design.json $(SINGLE_NETLIST) $(SINGLE_ECO)/final.def $(SINGLE_PNG)
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_single.toml --out $(BUILD)/signoff/$(TOP)_single -j $(THREADS) || status=1; \
+	$(MAKE) single-cones || status=1; \
+	$(MAKE) xcheck DESIGN_JSON=$(SINGLE_SRC)/design.json XCHECK_DIR=$(SINGLE_DIR)/xcheck || status=1; \
+	$(MAKE) -k single-checks ECO_OUT=$(SINGLE_ECO) ECO_BASE=$(SINGLE_BASE) || status=1; \
+	exit $$status

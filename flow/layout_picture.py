@@ -22,15 +22,25 @@ die = [int(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
 
-# a layer for each kind of cell: logic, registers, clock tree, hold buffers, macros and spares. Fillers, taps and
-# end caps are left out. A spare group is a few microns wide, so each spare also gets a frame 2 um around it.
+# the spares that a metal-only change puts to use, from the list that SPARES_USED names, if any
+used = set()
+if os.environ.get("SPARES_USED"):
+    for line in open(os.environ["SPARES_USED"]):
+        line = line.split("#", 1)[0].strip()
+        if line:
+            used.add(line)
+
+# a layer for each kind of cell: logic, registers, clock tree, hold buffers, macros, spares and spares in use.
+# Fillers, taps and end caps are left out. A spare group is a few microns wide, so each spare also gets a frame 2 um
+# around it, and each spare in use a black one 4 um around it.
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("layout")
-kinds = ["logic", "registers", "clock", "hold", "macros", "spares"]
+kinds = ["logic", "registers", "clock", "hold", "macros", "spares", "used"]
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 die_layer = layout.layer(len(kinds) + 1, 0)
 frame_layer = layout.layer(len(kinds) + 2, 0)
+used_frame_layer = layout.layer(len(kinds) + 3, 0)
 black_boxes = set(os.environ["BLACK_BOX_CELLS"].split())
 counts = dict.fromkeys(kinds, 0)
 for name, master, x, y, orientation in placed:
@@ -38,7 +48,7 @@ for name, master, x, y, orientation in placed:
     if "SPACER" in lef_class or "WELLTAP" in lef_class or "ENDCAP" in lef_class:
         continue
     if name.startswith("spare_"):
-        kind = "spares"
+        kind = "used" if name in used else "spares"
     elif master in black_boxes or "BLOCK" in lef_class:
         kind = "macros"
     elif name.startswith("clkbuf") or master.startswith("ICG"):
@@ -56,7 +66,11 @@ for name, master, x, y, orientation in placed:
     top.shapes(layers[kind]).insert(box)
     if kind == "spares":
         top.shapes(frame_layer).insert(box.enlarged(2.0, 2.0))
+    if kind == "used":
+        top.shapes(used_frame_layer).insert(box.enlarged(4.0, 4.0))
     counts[kind] += 1
+if len(used) != counts["used"]:
+    raise SystemExit(f"{len(used)} spares in use are listed and {counts['used']} were found in the layout")
 top.shapes(die_layer).insert(db.DBox(*die))
 print(", ".join(f"{counts[kind]} {kind}" for kind in kinds))
 
@@ -69,14 +83,16 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.clear_layers()
 for source, fill, frame, dither in (
-    ("7/0", 0xffffff, 0x000000, 1),
+    ("8/0", 0xffffff, 0x000000, 1),
     ("1/0", 0x9aa88c, 0x9aa88c, 0),
     ("2/0", 0xd08a2e, 0xd08a2e, 0),
     ("4/0", 0x8a5cc2, 0x8a5cc2, 0),
     ("3/0", 0xc8102e, 0xc8102e, 0),
     ("5/0", 0x2f5fa8, 0x10305f, 0),
-    ("8/0", 0x00a651, 0x00a651, 1),
+    ("9/0", 0x00a651, 0x00a651, 1),
     ("6/0", 0x00a651, 0x00a651, 0),
+    ("10/0", 0x000000, 0x000000, 1),
+    ("7/0", 0x000000, 0x000000, 0),
 ):
     properties = lay.LayerPropertiesNode()
     properties.source = source + "@1"

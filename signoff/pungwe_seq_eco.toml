@@ -7,5 +7,5 @@ base = "build/flow"
 
 [frozen]
 start = "$base/final.def"
-keep = ["base_layers", "placement", "pins", "outline"]
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO changes connections and the wires of the changed nets, and no cell, place or base layer"
