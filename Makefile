@@ -800,3 +800,57 @@ single-synth: $(SINGLE_NETLIST)
 
 $(SINGLE_NETLIST): $(SINGLE_SRC)/design.json tools/synth.tcl $(SDC_FILES) | $(LIB_FILES)
 	$(MAKE) synth BUILD=$(SINGLE_DIR) LIB_DIR=$(LIB_DIR) DESIGN_JSON=$(SINGLE_SRC)/design.json
+
+# the bench of release 1.4 against copies of the patched RTL with one fault each in the single-issue setting, and
+# against the frozen RTL, which ignores packet kind 2. Each must fail a run, and the unchanged copy must pass every
+# run. The register left out of reset starts unknown in four states, which fails most runs at the first pair, so a
+# copy that keeps only a known value through reset stands beside it
+.PHONY: single-mutants
+SINGLE_MUTANT_DIR = $(SINGLE_DIR)/mutants
+SINGLE_BENCH = $(XCHECK_MODELS) $(SINGLE_SRC)/model/pungwe_seq_model.sv $(SINGLE_SRC)/tb/pungwe_seq_tb.sv
+SINGLE_ALL_RUNS = workload latency hazards memory barriers tables backpressure config reset random,seed=1 random,seed=2 \
+    random,seed=3
+SINGLE_MUTANT_RUNS = latency config reset
+SINGLE_MUTANTS = kind reset reset-held use inverted bit
+
+# one run on the RTL in folder $$dir, with plusargs from $$run (random,seed=1 is +test=random +seed=1), into $$log
+SINGLE_RUN = $(call SIM_RUN,pungwe_seq_tb,,$(SINGLE_BENCH) $(addprefix $$dir/,$(notdir $(RTL_FILES)))) \
+    $$(echo +test=$$run | sed 's/,/ +/g') > $$log 2>&1
+
+# $(1) name, $(2) file, $(3) sed script, which must change exactly one line
+define single_mutant
+	mkdir -p $(SINGLE_MUTANT_DIR)/$(1)
+	cp $(SINGLE_SRC)/rtl/*.sv $(SINGLE_MUTANT_DIR)/$(1)/
+	sed -e "$(3)" $(SINGLE_SRC)/rtl/$(2) > $(SINGLE_MUTANT_DIR)/$(1)/$(2)
+	diff $(SINGLE_SRC)/rtl/$(2) $(SINGLE_MUTANT_DIR)/$(1)/$(2) | grep -c '^<' | grep -qx 1
+endef
+
+single-mutants: $(SINGLE_SRC)/design.json
+	rm -rf $(SINGLE_MUTANT_DIR)
+	mkdir -p $(SINGLE_MUTANT_DIR)/unchanged $(SINGLE_MUTANT_DIR)/release-1.3
+	$(call single_mutant,kind,seq_cracker.sv,s/(decode_word\[27:24\] == 4'd2)/(decode_word[27:24] == 4'd3)/)
+	$(call single_mutant,reset,seq_cracker.sv,/issue_single <= 1'b0;/d)
+	$(call single_mutant,reset-held,seq_cracker.sv,s/issue_single <= 1'b0;/issue_single <= issue_single === 1'b1;/)
+	$(call single_mutant,use,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy;/)
+	$(call single_mutant,inverted,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy || !single;/)
+	$(call single_mutant,bit,seq_cracker.sv,s/issue_single <= scalar\[0\];/issue_single <= scalar[1];/)
+	@status=0; \
+	dir=$(SINGLE_SRC)/rtl; \
+	for run in $(SINGLE_ALL_RUNS); do \
+	    log=$(SINGLE_MUTANT_DIR)/unchanged/$$run.log; \
+	    if $(SINGLE_RUN) && test "$$(tail -n 1 $$log)" = 'BENCH PASS'; then echo "unchanged: $$run passed"; \
+	    else echo "unchanged: $$run failed"; grep -m 3 '^error' $$log; tail -n 2 $$log; status=1; fi; \
+	done; \
+	for mutant in $(SINGLE_MUTANTS) release-1.3; do \
+	    dir=$(SINGLE_MUTANT_DIR)/$$mutant; \
+	    if test $$mutant = release-1.3; then dir=rtl; fi; \
+	    killed=''; \
+	    for run in $(SINGLE_MUTANT_RUNS); do \
+	        log=$(SINGLE_MUTANT_DIR)/$$mutant/$$run.log; \
+	        $(SINGLE_RUN); \
+	        if test "$$(tail -n 1 $$log)" = 'BENCH FAIL'; then \
+	            killed="$$killed $$run"; echo "$$mutant, $$run: $$(grep -m 1 '^error' $$log | cut -c 1-150)"; fi; \
+	    done; \
+	    if test -n "$$killed"; then echo "$$mutant: failed$$killed"; else echo "$$mutant: passed every run"; status=1; fi; \
+	done; \
+	exit $$status
