@@ -6,7 +6,8 @@ A second reading of the plan later found four more cases, which are listed after
 completion report to the cluster) was reviewed after RTL freeze, and its specification was then read against concrete
 cases before its RTL was written. Release 1.1, which changes the clocking and the scan chains but not the function,
 was reviewed once its first layout was signed off, and release 1.2, which changes the clock tree and hold repair,
-once its final layout was built. The last column
+once its final layout was built. The single-issue setting of release 1.4 was reviewed as a plan (DR-15 to DR-19)
+before its patch and change file were written, and its ECO once its layout was signed off. The last column
 names the testbench run (``+test=...`` of ``design.json``) or flow run that covers each case. The runs are described in
 doc/verification.rst.
 
@@ -324,3 +325,45 @@ every macro and cell, the sign-off measured a stress run at 2.2% to 2.3%, and th
      - in the four-state simulator the RTL's assertions fail once at the first edge, in the locked testbench and the stress bench alike, because the internal reset that disables them is still unknown there, and the simulator then ends with a non-zero status although the bench passes
      - none in this release, whose RTL is that of release 1.2; the stress bench's self-test allows failures at that edge alone, and the sign-off's bench check passes both benches
      - ``make stress-bench-selftest``, doc/verification.rst (Stress bench)
+
+Release 1.4: the single-issue setting
+-------------------------------------
+
+The plan of the setting and its metal-only change was read against concrete cases before the patch and the change
+file were written: a latency run in single mode, a write next to older micro-ops, a reset after a write, the timing
+of the paths that the change lengthens, and the own checks that leave spares out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-15
+     - serious
+     - with ``single`` = 1, an idle block and one transfer {FMOPA, MOVA.R}, the outer product takes four transfers at the east port, so slot 1's micro-op leaves after edge 10 and a latency run in single mode fails the 9-cycle bound
+     - the specification's bounds are for ``single`` = 0; it states the single-mode latencies and rate (doc/interface.rst, Latency and throughput), which the bench measures under figures of their own
+     - ``latency``: the release 1.3 figures with ``single`` = 0 (8, 2, 500) and ``single_ingress_latency_cycles`` (10) and ``single_outer_products_per_kcycle`` (250), goals of signoff/pungwe_seq_single.toml
+   * - DR-16
+     - serious
+     - a transfer {FMOPA A, packet writing 1}: the packet writes the register while A's second pair waits in the lookup stage, which then splits where release 1.3 pairs it; a clear accepted but still queued leaves bound micro-ops that read 1 at issue
+     - only micro-ops of instructions after a packet that writes 1, with no later clear accepted and no reset before they leave, are bound to leave alone; the others may go either way, and the block equals release 1.3 only while no packet writing 1 has been accepted since reset
+     - every run but ``workload``: writes in both slots, in mid-traffic, next to a pair split for a busy tag (``tables``), around full queues (``config``, ``tables``), ordering stalls (``memory``) and in-flight limits (``tables``), checked against the rule on every micro-op taken
+   * - DR-17
+     - serious
+     - the bench writes 1, resets in mid-traffic, then sends an outer product: the register is 0 after reset and the micro-ops pair, which the rule as first written forbade; a packet writing 1 that the reset discards gives the same
+     - a reset sampled before the micro-op leaves unbinds it
+     - ``reset`` and ``latency``: set, reset in mid-traffic, then slot 1 at 8 cycles again; ``make single-mutants``: the reset removed, and made to keep its value, each fail
+   * - DR-18
+     - serious
+     - the setting enters the split decision, whose net reaches clock-gate enables, the stage multiplexers and tag allocation; an x1 spare up to 13.8 um away adds delay that nothing may be resized or buffered to recover, the new clock leaf is routed again whole, and FF hold sits at +5.8 ps
+     - release 1.3's layout was timed at the candidate points before the change file was fixed: ``single`` enters the decision's gate at its early input group, not on its latest path, the register sits on the free-running clock with a D-side enable, three spare buffers repeat its output, and no hop needed a hold pad
+     - ``make single-slack`` (every changed net, SS and FF, both modes, before and after), the sign-off's slack check; runs/r29-release-1-4.rst
+   * - DR-19
+     - serious
+     - the used flop keeps its spare name, and the clock report, the scan-chain check and the scan-enable report skip every ``spare_*`` instance, so its clock pin is never in the 40 ps skew figure and its scan hops never in the scan checks
+     - one list of the spares in use (eco/single/spares_used.txt), read by every check that leaves spares out
+     - ``make single-checks``: the clock report with 14,038 register clock pins, the scan shift and floorplan check with 14,038 scan flops on chains, the scan-enable report with 14,637 pins

@@ -410,6 +410,84 @@ the changed layout, with the spares in use counted: the spare check, the scan sh
 enable report, the floorplan check, the clock gate enables, the SLVT share and the bus plan. The floorplan check
 reads the changed layout's final database there, since the change has no placed database of its own.
 
+Release 1.4 ECO
+---------------
+
+Release 1.4 adds the single-issue setting (doc/interface.rst, Registers) to release 1.3's layout by a change of the
+metal layers alone. The RTL change is eco/single/rtl.patch: the decode stage gains the register ``issue_single``,
+written by a configuration packet of kind 2 on the free-running clock with an enable on its D side and a synchronous
+reset, and the issue stage's pair decision becomes ``pair_alone = pair_busy || single``, which splits every pair as a
+pair with a busy second tag is split. The change was derived and applied in these steps, each a make target:
+
+#. ``make single-src`` applies the patches to copies of the RTL, model and bench; ``make single-synth`` synthesizes
+   the patched RTL as the frozen RTL was (49,686 cells against 49,183; synthesis does not keep the structure of the
+   unchanged logic, so the netlist serves the cones and the equivalence check, not the layout).
+#. ``make single-cones`` (scripts/eco_cones.py) simulates the frozen RTL's netlist, the patched RTL's and release
+   1.3's final netlist from the same random register states, inputs and SRAM outputs, 512 patterns at a time. With
+   the new register at 0 the two synthesized netlists agree at all 17,887 ends (register inputs, clock-gate enables,
+   SRAM pins and outputs). With it drawn at random, 241 ends change: the lookup stage's valid bits and micro-op words,
+   the skid, the tag counter, the in-flight valid bits, the issue valid bits, the stage's upper clock-gate enable, the
+   scoreboard's pair flag, its read stage and its SRAM read addresses. Release 1.3's final netlist agrees with the
+   frozen netlist at every end that both hold. Among the nets in the fan-in of every changed end, one alone makes
+   the layout equal to the patched netlist when ~single is ANDed into it: ``_016625_``, the output of the OA332
+   ``_051675_``, with two loads. The script also finds the nets of the layout that carry the decode's inputs.
+#. Release 1.3's layout was timed at the candidate points before the change file was fixed (scripts/eco_net_slack.tcl
+   on the base database): ``_016625_`` has +121.6 ps of setup at SS and +80.0 ps of hold at FF, and its latest input
+   is C2 (arrival 676 ps), while the first input group (A1 at 599 ps, A2 and A3 at 410 ps) has 183 and 373 ps of
+   setup. An AND gate on ``_016625_`` itself cost 63 to 70 ps in two trials (AO22, then NAND2 and INV in group 56),
+   so the change ANDs ~single into the A group instead, where it adds nothing to the latest path. The decode's
+   inputs have 213 ps of setup or more.
+#. eco/single/changes.txt holds the edits, each commented with the RTL signal that it implements. ``make single-cones``
+   applies it to release 1.3's final netlist and compares every end with the patched netlist, once with uniform
+   patterns and once with the register bits of a kind 2 packet drawn mostly set, so that the decode is reached; it
+   passes, and its self-test (``make single-cones-selftest``) fails a change file that reads bit 28 where the decode
+   needs bit 30.
+#. ``make single-eco`` applies the change file to release 1.3's final layout with the metal-only stage (`Spare
+   cells`_), ``make single-slack`` times every changed net before and after, and ``make single-signoff`` runs the
+   sign-off with signoff/pungwe_seq_single.toml, the cone check, the reset check in four states and the own layout
+   checks on the change.
+
+The 15 spares in use, listed in eco/single/spares_used.txt:
+
+============ ============================================ ==============================================================
+group        cells                                        function
+============ ============================================ ==============================================================
+``g18``      ``nor2``, ``oai21``, ``nand2``, ``aoi21``,   ``issue_write``: decode valid, class 8 and kind 2, from the
+             ``ao22``                                     decode register's bits and one existing decode term
+``g17``      ``flop0``, ``nand2``, ``ao22``, ``oai21``,   the register, its hold select and reset, and the first
+             ``buf0``                                     repeater of its output
+``g32``      ``buf0``                                     repeater
+``g47``      ``buf0``                                     repeater
+``g56``      ``ao22``, ``nand2``, ``inv0``                ~single into the A group of the pair decision's gate
+============ ============================================ ==============================================================
+
+The OAI21 with its B input left on the tie-high net serves as a two-input NOR, the AOI21 with both A inputs on one
+net as a two-input NOR, and the AO22 with both B inputs on the tie-low net as a two-input AND. 55 groups are as
+placed, and the five groups in use keep their flop1, inverters, buffers and XOR2 not named above, 825 spare cells in
+all. The register's output crosses from x 78 to x 255 um, so it is repeated in groups 17, 32 and 47.
+
+The register is a full part of the design:
+
+* Its clock pin is on ``clknet_leaf_154_clk``, a leaf of the free-running clock that also clocks the decode stage's
+  valid bits (``decode_valid``, ``decode_phase``, ``dec_valid``), 9 um away. The leaf had 17 sinks and has 18.
+* Its scan enable is on ``net376``, the branch of the ``scan_en`` tree that reaches ``decode_valid``.
+* It is stitched into scan chain 2 between ``u_cracker.decode_phase`` and ``u_cracker.decode_valid``: the hop from
+  ``decode_phase`` to ``decode_valid`` is cut and the flop put in it. All three are on the same clock leaf, so neither
+  new hop needed a hold pad. Chain 2 has 878 flops, and the chains hold 877 or 878.
+* Its D input is ``~(reset | ~(issue_write ? scalar[0] : issue_single))``, which reads the existing reset net
+  ``net5963``.
+
+The spares in use keep their names in the layout, since a rename would move nothing yet break the frozen placement:
+the register ``u_cracker.issue_single`` of the RTL is ``spare_g17_flop0`` in the final netlist, the hand-off netlist
+and the GDS.
+
+The metal-only stage routed 36 nets again (15 new, 13 design nets and 8 tie nets), the other 63,224 kept their
+wiring, and no instance was added, removed, moved, resized or turned. The changed clock leaf kept the range that the
+flow gives a leaf, M2 to M7, and has no spacing rule in the base or the change; it runs on M2 to M5 after the change
+(58.6 um) where the base ran on M2 to M7 (54.3 um). A metal-only change may touch every metal layer, M1 included: the
+router's V1 vias put enclosures on M1. The layers below M1 come from the cells, which the sign-off's frozen check
+holds to the same cells in the same places and its LVS check to their library layouts.
+
 Completion reports
 ------------------
 

@@ -439,6 +439,72 @@ self-test allows those at that edge alone.
 signoff/pungwe_seq_stress.toml names it through tb/stress/pungwe_seq_stress.json, a copy of design.json with the
 bench replaced, which must follow any change of design.json's list of RTL files.
 
+Single-issue setting (release 1.4)
+----------------------------------
+
+Release 1.4 adds the register ``issue`` (field ``single``, doc/interface.rst, Registers). Its RTL, model and bench
+changes are patches in eco/single (rtl.patch, model.patch, tb.patch), applied by ``make single-src`` to copies of
+the frozen files in build/single/src, whose design description signoff/pungwe_seq_single.toml names. The frozen
+bench and model stay as they are, and the sign-off's lock check holds them. The patched bench keeps every check of
+release 1.3 and its 12 runs, and every run passes on the patched RTL.
+
+The model gains the register: a packet of kind 2 writes ``single`` with operand bit 0 when it is applied in program
+order, reset clears it, and kinds 3 to 15 do nothing. Every micro-op cracked while ``single`` is 1 is marked bound;
+a later packet that writes 0, once accepted at the west port, and ``rst_n`` sampled low unbind every bound micro-op
+still waiting. A check on every micro-op taken at the east port fails a bound micro-op on lane 1, or on lane 0 while
+``uop_valid[1]`` is high. The check reads the ports alone, so the sign-off's gate-level simulation runs it on both
+netlists.
+
+Every run but the workload ends with a single-mode section of its own, after its release 1.3 part, so that no write
+of 1 comes before any existing check. Each section fails if no bound micro-op was taken in it. Bound micro-ops taken,
+from the Verilator runs of the bench:
+
+============== ====== =====================================================================================
+run            bound  single-mode cases
+============== ====== =====================================================================================
+workload       0      none; the release 1.3 workload and its figures
+latency        1,385  kinds 3 to 15, writes in both slots, the single-mode latency table and rate, reset
+hazards        80     25 hazard pairs with ``single`` set
+memory         80     ordering stalls on few granules
+barriers       166    a store held by a barrier, random barriers
+tables         479    all tags held, a pair already split for a busy tag, a full queue, a full ordering table
+backpressure   67     writes while ``uop_ready`` is low for up to 200 cycles
+config         253    both slots, two writes in one transfer, behind a full queue, random packets, after reset
+reset          42     three resets in mid-traffic, a write of 1 in the first transfer after reset
+random 1, 2, 3 160,   random writes among random traffic
+               141,
+               18
+============== ====== =====================================================================================
+
+The latency run measures the single-mode paths in an idle block with ``single`` = 1 (6, 7, 10 and 7 cycles, as the
+specification states) and prints the worst as ``FIGURE single_ingress_latency_cycles`` (10); the rate of one
+micro-op a cycle, counted from an even and an odd start, as ``FIGURE single_outer_products_per_kcycle`` (250). Both
+are goals of signoff/pungwe_seq_single.toml. The release 1.3 figures are measured with ``single`` = 0 as before: 8,
+2 and 500. After a reset the latency run and the reset run send an outer product and require slot 1 at 8 cycles
+again, which shows that the reset cleared the register.
+
+``make single-mutants`` runs the patched bench in the four-state simulator on the patched RTL, where all 12 runs
+must pass, and on copies with one fault of the setting each, where the latency, configuration or reset run must
+fail (the bench prints BENCH FAIL): the kind decoded as 3, the register's reset removed, the reset made to keep a
+known value, the use dropped, the use inverted and operand bit 1 written in place of bit 0; and the release 1.3 RTL,
+where kind 2 has no effect. Each fails. The plain "reset removed" copy starts unknown in four states and fails for
+that reason too; the copy that keeps a known value through reset fails by the check that pairs form again.
+
+The patch also disables the RTL's assertions while the internal reset is 1 or still unknown (review item R13-6), so
+that in the four-state simulator they no longer fail at the first edge and the simulator exits with status 0.
+
+Not checked by the single-mode sections:
+
+* That pairs form again after a packet that writes 0: the specification asks it only after a reset, so a block that
+  kept splitting until a reset would pass.
+* A clear accepted, or ``rst_n`` sampled low, at the edge at which a micro-op leaves does not unbind that micro-op.
+  A block cannot act within that edge, so this cannot fail a correct block.
+* Whether micro-ops older than a packet that writes 1 split or pair, which the specification leaves free.
+* That the block behaves as release 1.3 in every cycle before a write of 1 beyond what the release 1.3 checks and the
+  pairing probes show; it is not compared cycle by cycle.
+* Slot 1 behind an unlisted class in single mode is held to the bound only (7 measured), as the table gives no value.
+* The random run of seed 3 takes 18 bound micro-ops and the back-pressure run 67.
+
 Not checked
 -----------
 
@@ -448,4 +514,4 @@ Not checked
   rule.
 * Latency under load, which has no stated bound.
 * Streaming memory addresses within 64 bytes of the top of the address space.
-* The spare flops, which are in no scan chain and hold their clock and scan enable low.
+* The spare flops not in use, which are in no scan chain and hold their clock and scan enable low.
