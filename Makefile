@@ -885,12 +885,13 @@ $(SINGLE_PNG): $(SINGLE_ECO)/final.def flow/layout_picture.py eco/single/spares_
 	cat $(SINGLE_DIR)/layout_picture.log
 
 # release 1.4: the patched copy, its synthesis and the ECO on the base layout, then the whole sign-off on the change
-# with its own configuration, the cone check of the change file and the own checks on the changed layout (the reset
-# check in four states runs on the patched RTL)
+# with its own configuration, the share of the change in the DRC deck's windows, the cone check of the change file and
+# the own checks on the changed layout (the reset check in four states runs on the patched RTL)
 .PHONY: single-signoff
 single-signoff: $(SINGLE_SRC)/design.json $(SINGLE_NETLIST) $(SINGLE_ECO)/final.def $(SINGLE_PNG)
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP)_single.toml --out $(BUILD)/signoff/$(TOP)_single -j $(THREADS) || status=1; \
+	$(MAKE) single-drc-windows || status=1; \
 	$(MAKE) single-cones || status=1; \
 	$(MAKE) xcheck DESIGN_JSON=$(SINGLE_SRC)/design.json XCHECK_DIR=$(SINGLE_DIR)/xcheck || status=1; \
 	$(MAKE) -k single-checks ECO_OUT=$(SINGLE_ECO) ECO_BASE=$(SINGLE_BASE) || status=1; \
@@ -947,3 +948,20 @@ single-mutants: $(SINGLE_SRC)/design.json
 	    if test -n "$$killed"; then echo "$$mutant: failed$$killed"; else echo "$$mutant: passed every run"; status=1; fi; \
 	done; \
 	exit $$status
+
+# how much of the change's wire and which spares in use lie in the windows that the sign-off's DRC deck ran on;
+# the self-test gives it a folder with no window, which must fail
+.PHONY: single-drc-windows single-drc-windows-selftest
+SINGLE_DRC = $(BUILD)/signoff/$(TOP)_single/drc
+
+single-drc-windows:
+	$(PYTHON_EXE) scripts/eco_drc_windows.py --drc $(SINGLE_DRC) --def $(SINGLE_ECO)/final.def \
+	    --changed $(SINGLE_ECO)/work/changed_nets.txt --spares eco/single/spares_used.txt | tee $(SINGLE_ECO)/drc_windows.txt
+
+single-drc-windows-selftest:
+	rm -rf $(SINGLE_DIR)/selftest/drc && mkdir -p $(SINGLE_DIR)/selftest/drc
+	if $(PYTHON_EXE) scripts/eco_drc_windows.py --drc $(SINGLE_DIR)/selftest/drc --def $(SINGLE_ECO)/final.def \
+	    --changed $(SINGLE_ECO)/work/changed_nets.txt > $(SINGLE_DIR)/selftest/drc.txt 2>&1; then \
+	    echo "the window count passed a folder with no window"; exit 1; fi
+	grep '^FAIL' $(SINGLE_DIR)/selftest/drc.txt
+	@echo "the window count failed on a folder with no window, as it must"

@@ -16,3 +16,22 @@ pungwe_seq,setup_slack_ns,0.06888
 pungwe_seq,synth_cells,49183
 pungwe_seq,timed_endpoints,74664
 pungwe_seq,wire_length_um,719761
+pungwe_seq_single,bench_cycles,2219
+pungwe_seq_single,bench_ingress_latency_cycles,8
+pungwe_seq_single,bench_order_latency_cycles,2
+pungwe_seq_single,bench_outer_products_per_kcycle,500
+pungwe_seq_single,bench_report_latency_cycles,2
+pungwe_seq_single,bench_single_ingress_latency_cycles,10
+pungwe_seq_single,bench_single_outer_products_per_kcycle,250
+pungwe_seq_single,cell_area_um2,10289.9
+pungwe_seq_single,core_area_um2,28268.8
+pungwe_seq_single,die_area_um2,29895
+pungwe_seq_single,excepted_endpoints,0
+pungwe_seq_single,exceptions,1
+pungwe_seq_single,hold_slack_ns,0.005772
+pungwe_seq_single,period_ns,1.176
+pungwe_seq_single,power_mw,49.6718
+pungwe_seq_single,setup_slack_ns,0.06888
+pungwe_seq_single,synth_cells,49666
+pungwe_seq_single,timed_endpoints,74669
+pungwe_seq_single,wire_length_um,720209
