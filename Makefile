@@ -859,10 +859,17 @@ SINGLE_FLOP = spare_g17_flop0
 SINGLE_SPLIT_NET = _016625_
 SINGLE_SPLIT_BASE = _016625_
 
-single-slack: $(SINGLE_ECO)/final.def $(FAST_LIB_FILES) | $(LIB_FILES)
+# the base is read from its DEF, as the change's database is, so that both sides are timed from the same kind of
+# database (the flow's own database of the base reads 3 to 14 ps more slack on the bus stages)
+$(SINGLE_ECO)/base/final.odb: $(SINGLE_BASE)/final.def flow/eco_database.tcl | $(LIB_FILES)
+	@mkdir -p $(@D)
+	INPUT_DEF=$(SINGLE_BASE)/final.def OUTPUT_DB=$@ $(PNR) flow/eco_database.tcl > $(@D)/database.log 2>&1 \
+	    || { tail -20 $(@D)/database.log; exit 1; }
+
+single-slack: $(SINGLE_ECO)/final.def $(SINGLE_ECO)/base/final.odb $(FAST_LIB_FILES) | $(LIB_FILES)
 	@status=0; pids=; \
 	for mode in func shift; do \
-	    for side in before:$(SINGLE_BASE):$(SINGLE_SPLIT_BASE): after:$(SINGLE_ECO):$(SINGLE_SPLIT_NET):$(SINGLE_FLOP); do \
+	    for side in before:$(SINGLE_ECO)/base:$(SINGLE_SPLIT_BASE): after:$(SINGLE_ECO):$(SINGLE_SPLIT_NET):$(SINGLE_FLOP); do \
 	        name=$${side%%:*}; rest=$${side#*:}; db=$${rest%%:*}; rest=$${rest#*:}; net=$${rest%%:*}; flop=$${rest#*:}; \
 	        INPUT_DB=$$db/final.odb ECO_NETS=$(SINGLE_ECO)/work/changed_nets.txt ECO_CLOCK_NETS=$(SINGLE_CLOCK_LEAF) \
 	            ECO_REGISTERS=$$flop ECO_REPORT_NETS=$$net SDC_FILE=constraints/$(TOP)_$$mode.sdc \

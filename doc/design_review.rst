@@ -333,6 +333,11 @@ The plan of the setting and its metal-only change was read against concrete case
 file were written: a latency run in single mode, a write next to older micro-ops, a reset after a write, the timing
 of the paths that the change lengthens, and the own checks that leave spares out.
 
+Of release 1.3's items, R13-2 is closed by the stage's layer ranges and rules, R13-6 is fixed in the patched RTL,
+whose assertions are disabled while the internal reset is 1 or unknown (the frozen RTL keeps them as they were), and
+R13-5 is settled for the flop in use, which is in scan chain 2 and compared by the equivalence checks; the 119 others
+stay out of the chains.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 6 30 30 20
@@ -367,3 +372,35 @@ of the paths that the change lengthens, and the own checks that leave spares out
      - the used flop keeps its spare name, and the clock report, the scan-chain check and the scan-enable report skip every ``spare_*`` instance, so its clock pin is never in the 40 ps skew figure and its scan hops never in the scan checks
      - one list of the spares in use (eco/single/spares_used.txt), read by every check that leaves spares out
      - ``make single-checks``: the clock report with 14,038 register clock pins, the scan shift and floorplan check with 14,038 scan flops on chains, the scan-enable report with 14,637 pins
+
+The change itself was read against its layout once it was signed off (r29). Four findings stand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R14-1
+     - low
+     - the sign-off's DRC deck runs on 68 of the die's 336 windows, which held 21% of the changed wire and 2 of the 15 spares in use; a rule that the router does not know, at a changed site outside the windows, would not be seen
+     - none; the router's check covers every net and found nothing
+     - ``make single-drc-windows``, runs/r29-release-1-4.rst
+   * - R14-2
+     - low
+     - the ``rtl`` check counts the clocks and resets of 14,037 registers, as for release 1.3, and its report does not name the new register, while ``equiv`` counts 14,038
+     - none; both pass, and ``make single-cones`` compares the register's next state with the patched netlist's by simulation
+     - runs/r29-release-1-4.rst (Sign-off)
+   * - R14-3
+     - low
+     - the register keeps its spare name, ``spare_g17_flop0``, in the layout, the netlists and the GDS, so a top that looks for ``u_cracker.issue_single`` by name finds nothing
+     - the integration notes give the name (doc/integration.rst, Release 1.4 ECO)
+     - doc/integration.rst
+   * - R14-4
+     - low
+     - the patched bench requires pairs to form again after a reset, but not after a packet that writes 0, so a block that kept splitting until a reset would pass
+     - none; the specification binds no micro-op to pair
+     - doc/verification.rst (Single-issue setting)

@@ -36,6 +36,7 @@ r25 `r25-eco-trial`_          ECO, PASS      +68.9      0        +5.8 (FF)  0   
 r26 `r26-supply-bound`_       stress, drop   n/a        n/a      n/a        n/a      n/a n/a
 r27 `r23-release-1-3`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0        0   10,290
 r28 `r23-release-1-3`_        release        +68.9      0        +5.8 (FF)  0        0   10,290
+r29 `r29-release-1-4`_        ECO, PASS      +68.9      0        +5.8 (FF)  0        0   10,290
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -57,3 +58,4 @@ r28 `r23-release-1-3`_        release        +68.9      0        +5.8 (FF)  0   
 .. _r24-port-hold: r24-port-hold.rst
 .. _r25-eco-trial: r25-eco-trial.rst
 .. _r26-supply-bound: r26-supply-bound.rst
+.. _r29-release-1-4: r29-release-1-4.rst
