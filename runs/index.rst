@@ -37,6 +37,8 @@ r26 `r26-supply-bound`_       stress, drop   n/a        n/a      n/a        n/a 
 r27 `r23-release-1-3`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0        0   10,290
 r28 `r23-release-1-3`_        release        +68.9      0        +5.8 (FF)  0        0   10,290
 r29 `r29-release-1-4`_        ECO, PASS      +68.9      0        +5.8 (FF)  0        0   10,290
+r30 `r29-release-1-4`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0        0   10,290
+r31 `r29-release-1-4`_        release        +68.9      0        +5.8 (FF)  0        0   10,290
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst

@@ -238,6 +238,39 @@ mutants, all and control                   30 of 30, 19 of 20         30 of 30, 
 line and branch coverage                   100%                       100%
 ========================================== ========================== ==========================
 
+Release runs
+------------
+
+r30 ran ``make signoff`` in a fresh clone of ``53e9445`` beside the project's shared folder, with an empty build
+folder, in 49 min: synthesis, release 1.3's layout, the hand-off views, the whole sign-off of release 1.3 and the
+own checks, then the patched copy, its synthesis, the change, and the whole sign-off of the change with its own
+checks. Both final DEFs are those of r23 and r29, byte for byte (sha256 ``4b2317f8`` and ``208b60f1``)::
+
+   SIGNOFF PASS pungwe_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 259 s
+   PASS  equiv        6 of 6 items passed, 703 s
+   PASS  rtl          6 of 6 items passed, 975 s
+   PASS  gatesim      24 of 24 items passed, 1054 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pungwe_seq_single: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on both layouts: on release 1.3's the floorplan check, the spare check, the scan shift through
+16 chains, the reset check, the clock report, the gate enables, the SLVT share, the bus plan, the scan-enable report
+and the hand-off check; on the change the DRC window count (204.3 of 964.0 um, as in r29), the cone check, the reset
+check on the patched RTL, and the spare check, the scan shift, the clock report (skew 24.9, 20.0 and 18.1 ps), the
+scan-enable report, the floorplan check, the gate enables, the SLVT share and the bus plan.
+
+r31 ran ``signoff run signoff/pungwe_seq_single.toml --release --out build/signoff/release_single`` on the same
+checkout and build, in 18 min 34 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pungwe_seq_single: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``report.json`` holds ``"release": true``. ``make final`` in fresh clones of releases 1.2 (``515f502``), 1.1
+(``2b8853a``) and 1.0 (``830f029``) gave their recorded final DEFs, byte for byte (``c96fc18b``, ``e97cf328`` and
+``22c6aae2``).
+
 Not covered
 -----------
 
