@@ -269,7 +269,8 @@ checkout and build, in 18 min 34 s::
 
 Its ``report.json`` holds ``"release": true``. ``make final`` in fresh clones of releases 1.2 (``515f502``), 1.1
 (``2b8853a``) and 1.0 (``830f029``) gave their recorded final DEFs, byte for byte (``c96fc18b``, ``e97cf328`` and
-``22c6aae2``).
+``22c6aae2``). CI (.ci/run) passed, 15 of 15, in a fresh clone of ``f2ffea4`` with an empty home folder, in 11 min,
+the patched copy's function checks, faults and reset check among them.
 
 Not covered
 -----------
