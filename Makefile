@@ -1,5 +1,7 @@
 BUILD ?= build
 DESIGN_JSON ?= design.json
+# the bench's clock, taken from the design description: the bench falls back to 1.176 ns without it
+BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 TOP = pungwe_seq
 ORDER_DEPTH ?= 8
 
@@ -372,7 +374,6 @@ signoff: $(FINAL).def $(FINAL).gds $(LAYOUT_PNG)
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) single-signoff || status=1; \
 	exit $$status
 
 slack: $(FINAL).def
@@ -729,14 +730,15 @@ eco-range-selftest: | $(LIB_FILES)
 # cells. The floorplan check reads the change's final database: the change has no placed database of its own, and
 # the base's lacks the change's connections, such as a spare flop stitched into a chain, while outline, macros,
 # keep-outs and pins read the same from the final one. The base is taken as it is (-o), so nothing of it is built
-.PHONY: single-checks
-SINGLE_CHECKS = spare-check scan-sim clock-report scan-enable-report check-floorplan gate-enables vt-share bus-plan
-SINGLE_SPARES = eco/single/spares_used.txt
+# SPARES_USED names the change's list of spares in use
+.PHONY: eco-checks
+ECO_CHECKS = spare-check scan-sim clock-report scan-enable-report check-floorplan gate-enables vt-share bus-plan
 
-single-checks:
+eco-checks:
+	test -n "$(SPARES_USED)" || { echo "SPARES_USED names no list of spares in use"; exit 1; }
 	test -f $(ECO_OUT)/final.def && test -f $(ECO_OUT)/final.odb && test -f $(ECO_OUT)/$(TOP).v && test -f $(ECO_BASE)/final.def
 	mkdir -p $(ECO_OUT)/scan
-	$(MAKE) -k -o $(ECO_BASE)/final.def $(SINGLE_CHECKS) SPARES_USED=$(or $(SPARES_USED),$(SINGLE_SPARES)) \
+	$(MAKE) -k -o $(ECO_BASE)/final.def $(ECO_CHECKS) SPARES_USED=$(SPARES_USED) \
 	    FINAL=$(ECO_OUT)/final REPORT_DB=$(ECO_OUT)/final.odb FLOORPLAN_DB=$(ECO_OUT)/final.odb \
 	    SPARE_REFERENCE=$(ECO_BASE)/final.def SCAN_DIR=$(ECO_OUT)/scan SCAN_NETLIST=$(ECO_OUT)/$(TOP).v \
 	    REPORT_DIR=$(ECO_OUT)/reports LOG_DIR=$(ECO_OUT)/logs
@@ -788,167 +790,55 @@ stress-power:
 	tclsh scripts/macro_ports.tcl $(STRESS_DIR)/activity/activity.tcl || status=1; \
 	exit $$status
 
-# release 1.4: the single-issue setting, added to release 1.3's layout by a metal-only ECO. The frozen RTL, model and
-# bench stay as they are; the change to them is a patch in eco/single, applied here to copies of them
-.PHONY: single-src
-SINGLE_DIR = $(BUILD)/single
-SINGLE_SRC = $(SINGLE_DIR)/src
-SINGLE_PATCHES = $(wildcard eco/single/rtl.patch eco/single/model.patch eco/single/tb.patch)
-
-single-src: $(SINGLE_SRC)/design.json
-
-$(SINGLE_SRC)/design.json: $(SINGLE_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/macros/*.sv model/*.sv tb/*.sv tb/models/*.sv) \
-    scripts/single_design.py
-	rm -rf $(SINGLE_SRC)
-	mkdir -p $(SINGLE_SRC)
-	cp -r rtl model tb $(SINGLE_SRC)/
-	for patch in $(SINGLE_PATCHES); do patch -s -p1 -d $(SINGLE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/single_design.py $(DESIGN_JSON) $(SINGLE_SRC) > $@.new
-	mv $@.new $@
-
-# the patched RTL synthesized as the frozen RTL was, for the ECO's cones and for the equivalence check
-.PHONY: single-synth
-SINGLE_NETLIST = $(SINGLE_DIR)/synth/$(TOP).v
-
-single-synth: $(SINGLE_NETLIST)
-
-$(SINGLE_NETLIST): $(SINGLE_SRC)/design.json tools/synth.tcl $(SDC_FILES) | $(LIB_FILES)
-	$(MAKE) synth BUILD=$(SINGLE_DIR) LIB_DIR=$(LIB_DIR) DESIGN_JSON=$(SINGLE_SRC)/design.json
-
-# the ECO on release 1.3's layout: the change file, derived by scripts/eco_cones.py and checked by it against the
-# patched RTL's netlist, applied by the metal-only stage
-SINGLE_CHANGES = eco/single/changes.txt
-SINGLE_BASE = $(FLOW_DIR)
-SINGLE_ECO = $(SINGLE_DIR)/eco
-SINGLE_REGISTER = spare_g17_flop0=u_cracker.issue_single$$_SDFFE_PP0P_
-SINGLE_BIAS = u_cracker.decode_valid=1 u_cracker.decode_upper_n[31]=0 u_cracker.decode_upper_n[30]=1 \
-    u_cracker.decode_upper_n[29]=1 u_cracker.decode_upper_n[28]=1 u_cracker.decode_upper_n[27]=1 \
-    u_cracker.decode_upper_n[26]=1 u_cracker.decode_upper_n[25]=0 u_cracker.decode_upper_n[24]=1 reset_hold=1
-SINGLE_CONES = python3 scripts/eco_cones.py --base-synth $(NETLIST) --new-synth $(SINGLE_NETLIST) --layout $(SCAN_NETLIST) \
-    --macro-model $(SCAN_MACROS) --register '$(SINGLE_REGISTER)' $(foreach bias,$(SINGLE_BIAS),--bias '$(bias)')
-.PHONY: single-cones single-cones-selftest single-eco single-slack single-picture
-
-# the changed ends, the net where the new register joins the old logic, and the layout with the change file's edits
-# against the patched RTL's netlist at every end, from random patterns (uniform, then with the decode of a
-# configuration packet of kind 2 made likely)
-single-cones: $(NETLIST) $(SINGLE_NETLIST) $(SCAN_NETLIST) | $(LIB_FILES)
-	@mkdir -p $(SINGLE_DIR)
-	$(SINGLE_CONES) --changes $(SINGLE_CHANGES) $(LIB_FILES) > $(SINGLE_DIR)/cones.txt 2>&1 || { grep -v '^  changed' $(SINGLE_DIR)/cones.txt; exit 1; }
-	grep -v '^  changed' $(SINGLE_DIR)/cones.txt
-
-# a change file that reads w28 where the decode needs w30 must fail
-single-cones-selftest: $(NETLIST) $(SINGLE_NETLIST) $(SCAN_NETLIST) | $(LIB_FILES)
-	@mkdir -p $(SINGLE_DIR)/selftest
-	sed 's/^join spare_g18_nor2 B net1473/join spare_g18_nor2 B _005179_/' $(SINGLE_CHANGES) > $(SINGLE_DIR)/selftest/changes.txt
-	test $$(diff $(SINGLE_CHANGES) $(SINGLE_DIR)/selftest/changes.txt | grep -c '^>') = 1
-	if $(SINGLE_CONES) --changes $(SINGLE_DIR)/selftest/changes.txt $(LIB_FILES) > $(SINGLE_DIR)/selftest/cones.txt 2>&1; then \
-	    echo "the cone check passed a change file with a wrong decode input"; exit 1; fi
-	grep '^FAIL the change file' $(SINGLE_DIR)/selftest/cones.txt
-	@echo "the cone check failed on the change file with a wrong decode input, as it must"
-
-# the change file applied to release 1.3's final layout
-single-eco: $(SINGLE_ECO)/final.def
-
-$(SINGLE_ECO)/final.def: $(SINGLE_CHANGES) $(SINGLE_BASE)/final.def $(SINGLE_BASE)/final.gds flow/eco_metal.tcl scripts/eco_splice.py
-	$(MAKE) eco-layout ECO_BASE=$(SINGLE_BASE) ECO_CHANGES=$(SINGLE_CHANGES) ECO_OUT=$(SINGLE_ECO)
-
-# slack through every changed net before and after, in both modes, the clock arrivals on the leaf that took the new
-# register, and the worst paths of the register and of the pair decision that it drives
-SINGLE_CLOCK_LEAF = clknet_leaf_154_clk
-SINGLE_FLOP = spare_g17_flop0
-SINGLE_SPLIT_NET = _016625_
-SINGLE_SPLIT_BASE = _016625_
-
-# the base is read from its DEF, as the change's database is, so that both sides are timed from the same kind of
-# database (the flow's own database of the base reads 3 to 14 ps more slack on the bus stages)
-$(SINGLE_ECO)/base/final.odb: $(SINGLE_BASE)/final.def flow/eco_database.tcl | $(LIB_FILES)
-	@mkdir -p $(@D)
-	INPUT_DEF=$(SINGLE_BASE)/final.def OUTPUT_DB=$@ $(PNR) flow/eco_database.tcl > $(@D)/database.log 2>&1 \
-	    || { tail -20 $(@D)/database.log; exit 1; }
-
-single-slack: $(SINGLE_ECO)/final.def $(SINGLE_ECO)/base/final.odb $(FAST_LIB_FILES) | $(LIB_FILES)
-	@status=0; pids=; \
-	for mode in func shift; do \
-	    for side in before:$(SINGLE_ECO)/base:$(SINGLE_SPLIT_BASE): after:$(SINGLE_ECO):$(SINGLE_SPLIT_NET):$(SINGLE_FLOP); do \
-	        name=$${side%%:*}; rest=$${side#*:}; db=$${rest%%:*}; rest=$${rest#*:}; net=$${rest%%:*}; flop=$${rest#*:}; \
-	        INPUT_DB=$$db/final.odb ECO_NETS=$(SINGLE_ECO)/work/changed_nets.txt ECO_CLOCK_NETS=$(SINGLE_CLOCK_LEAF) \
-	            ECO_REGISTERS=$$flop ECO_REPORT_NETS=$$net SDC_FILE=constraints/$(TOP)_$$mode.sdc \
-	            $(PNR_EXE) -exit -no_splash -threads 3 scripts/eco_net_slack.tcl > $(SINGLE_ECO)/slack_$${mode}_$$name.log 2>&1 & \
-	        pids="$$pids $$!"; \
-	    done; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status != 0 ]; then tail -n 5 $(SINGLE_ECO)/slack_*.log; exit 1; fi; \
-	python3 scripts/eco_slack_table.py --base $(SINGLE_ECO) | tee $(SINGLE_ECO)/slack.txt
-
-# the ECO's layout picture, the spares in use framed in black
-SINGLE_PNG = $(SINGLE_DIR)/layout.png
-
-single-picture: $(SINGLE_PNG)
-
-$(SINGLE_PNG): $(SINGLE_ECO)/final.def flow/layout_picture.py eco/single/spares_used.txt
-	INPUT_DEF=$(SINGLE_ECO)/final.def OUTPUT_PNG=$@ SPARES_USED=eco/single/spares_used.txt $(LAYOUT_DRAW) flow/layout_picture.py \
-	    > $(SINGLE_DIR)/layout_picture.log 2>&1 || { tail -20 $(SINGLE_DIR)/layout_picture.log; exit 1; }
-	cat $(SINGLE_DIR)/layout_picture.log
-
-# release 1.4: the patched copy, its synthesis and the ECO on the base layout, then the whole sign-off on the change
-# with its own configuration, the share of the change in the DRC deck's windows, the cone check of the change file and
-# the own checks on the changed layout (the reset check in four states runs on the patched RTL)
-.PHONY: single-signoff
-single-signoff: $(SINGLE_SRC)/design.json $(SINGLE_NETLIST) $(SINGLE_ECO)/final.def $(SINGLE_PNG)
-	status=0; \
-	$(SIGNOFF) run signoff/$(TOP)_single.toml --out $(BUILD)/signoff/$(TOP)_single -j $(THREADS) || status=1; \
-	$(MAKE) single-drc-windows || status=1; \
-	$(MAKE) single-cones || status=1; \
-	$(MAKE) xcheck DESIGN_JSON=$(SINGLE_SRC)/design.json XCHECK_DIR=$(SINGLE_DIR)/xcheck || status=1; \
-	$(MAKE) -k single-checks ECO_OUT=$(SINGLE_ECO) ECO_BASE=$(SINGLE_BASE) || status=1; \
-# the bench of release 1.4 against copies of the patched RTL with one fault each in the single-issue setting, and
-# against the frozen RTL, which ignores packet kind 2. Each must fail a run, and the unchanged copy must pass every
-# run. The register left out of reset starts unknown in four states, which fails most runs at the first pair, so a
-# copy that keeps only a known value through reset stands beside it
-.PHONY: single-mutants
-SINGLE_MUTANT_DIR = $(SINGLE_DIR)/mutants
-SINGLE_BENCH = $(XCHECK_MODELS) $(SINGLE_SRC)/model/pungwe_seq_model.sv $(SINGLE_SRC)/tb/pungwe_seq_tb.sv
-SINGLE_ALL_RUNS = workload latency hazards memory barriers tables backpressure config reset random,seed=1 random,seed=2 \
+# the bench against copies of the RTL with one fault each in the single-issue setting (release 1.4), and against
+# release 1.3's RTL, which ignores packet kind 2 (the RTL with eco/single/rtl.patch taken out). Each must fail a run,
+# and the unchanged RTL must pass every run. The register left out of reset starts unknown in four states, which fails
+# most runs at the first pair, so a copy that keeps only a known value through reset stands beside it
+.PHONY: setting-mutants
+SETTING_MUTANT_DIR = $(BUILD)/setting_mutants
+SETTING_BENCH = $(XCHECK_MODELS) model/pungwe_seq_model.sv tb/pungwe_seq_tb.sv
+SETTING_ALL_RUNS = workload latency hazards memory barriers tables backpressure config reset random,seed=1 random,seed=2 \
     random,seed=3
-SINGLE_MUTANT_RUNS = latency config reset
-SINGLE_MUTANTS = kind reset reset-held use inverted bit
+SETTING_MUTANT_RUNS = latency config reset
+SETTING_MUTANTS = kind reset reset-held use inverted bit
 
 # one run on the RTL in folder $$dir, with plusargs from $$run (random,seed=1 is +test=random +seed=1), into $$log
-SINGLE_RUN = $(call SIM_RUN,pungwe_seq_tb,,$(SINGLE_BENCH) $(addprefix $$dir/,$(notdir $(RTL_FILES)))) \
-    $$(echo +test=$$run | sed 's/,/ +/g') > $$log 2>&1
+SETTING_RUN = $(call SIM_RUN,pungwe_seq_tb,,$(SETTING_BENCH) $(addprefix $$dir/,$(notdir $(RTL_FILES)))) \
+    $(BENCH_PERIOD) $$(echo +test=$$run | sed 's/,/ +/g') > $$log 2>&1
 
 # $(1) name, $(2) file, $(3) sed script, which must change exactly one line
-define single_mutant
-	mkdir -p $(SINGLE_MUTANT_DIR)/$(1)
-	cp $(SINGLE_SRC)/rtl/*.sv $(SINGLE_MUTANT_DIR)/$(1)/
-	sed -e "$(3)" $(SINGLE_SRC)/rtl/$(2) > $(SINGLE_MUTANT_DIR)/$(1)/$(2)
-	diff $(SINGLE_SRC)/rtl/$(2) $(SINGLE_MUTANT_DIR)/$(1)/$(2) | grep -c '^<' | grep -qx 1
+define setting_mutant
+	mkdir -p $(SETTING_MUTANT_DIR)/$(1)
+	cp rtl/*.sv $(SETTING_MUTANT_DIR)/$(1)/
+	sed -e "$(3)" rtl/$(2) > $(SETTING_MUTANT_DIR)/$(1)/$(2)
+	diff rtl/$(2) $(SETTING_MUTANT_DIR)/$(1)/$(2) | grep -c '^<' | grep -qx 1
 endef
 
-single-mutants: $(SINGLE_SRC)/design.json
-	rm -rf $(SINGLE_MUTANT_DIR)
-	mkdir -p $(SINGLE_MUTANT_DIR)/unchanged $(SINGLE_MUTANT_DIR)/release-1.3
-	$(call single_mutant,kind,seq_cracker.sv,s/(decode_word\[27:24\] == 4'd2)/(decode_word[27:24] == 4'd3)/)
-	$(call single_mutant,reset,seq_cracker.sv,/issue_single <= 1'b0;/d)
-	$(call single_mutant,reset-held,seq_cracker.sv,s/issue_single <= 1'b0;/issue_single <= issue_single === 1'b1;/)
-	$(call single_mutant,use,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy;/)
-	$(call single_mutant,inverted,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy || !single;/)
-	$(call single_mutant,bit,seq_cracker.sv,s/issue_single <= scalar\[0\];/issue_single <= scalar[1];/)
+setting-mutants:
+	rm -rf $(SETTING_MUTANT_DIR)
+	mkdir -p $(SETTING_MUTANT_DIR)/unchanged $(SETTING_MUTANT_DIR)/release-1.3/rtl
+	$(call setting_mutant,kind,seq_cracker.sv,s/(decode_word\[27:24\] == 4'd2)/(decode_word[27:24] == 4'd3)/)
+	$(call setting_mutant,reset,seq_cracker.sv,/issue_single <= 1'b0;/d)
+	$(call setting_mutant,reset-held,seq_cracker.sv,s/issue_single <= 1'b0;/issue_single <= issue_single === 1'b1;/)
+	$(call setting_mutant,use,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy;/)
+	$(call setting_mutant,inverted,seq_issue.sv,s/pair_alone = pair_busy || single;/pair_alone = pair_busy || !single;/)
+	$(call setting_mutant,bit,seq_cracker.sv,s/issue_single <= scalar\[0\];/issue_single <= scalar[1];/)
+	cp rtl/*.sv $(SETTING_MUTANT_DIR)/release-1.3/rtl/
+	patch -s -R -p1 -d $(SETTING_MUTANT_DIR)/release-1.3 --no-backup-if-mismatch < eco/single/rtl.patch
 	@status=0; \
-	dir=$(SINGLE_SRC)/rtl; \
-	for run in $(SINGLE_ALL_RUNS); do \
-	    log=$(SINGLE_MUTANT_DIR)/unchanged/$$run.log; \
-	    if $(SINGLE_RUN) && test "$$(tail -n 1 $$log)" = 'BENCH PASS'; then echo "unchanged: $$run passed"; \
+	dir=rtl; \
+	for run in $(SETTING_ALL_RUNS); do \
+	    log=$(SETTING_MUTANT_DIR)/unchanged/$$run.log; \
+	    if $(SETTING_RUN) && test "$$(tail -n 1 $$log)" = 'BENCH PASS'; then echo "unchanged: $$run passed"; \
 	    else echo "unchanged: $$run failed"; grep -m 3 '^error' $$log; tail -n 2 $$log; status=1; fi; \
 	done; \
-	for mutant in $(SINGLE_MUTANTS) release-1.3; do \
-	    dir=$(SINGLE_MUTANT_DIR)/$$mutant; \
-	    if test $$mutant = release-1.3; then dir=rtl; fi; \
+	for mutant in $(SETTING_MUTANTS) release-1.3; do \
+	    dir=$(SETTING_MUTANT_DIR)/$$mutant; \
+	    if test $$mutant = release-1.3; then dir=$$dir/rtl; fi; \
 	    killed=''; \
-	    for run in $(SINGLE_MUTANT_RUNS); do \
-	        log=$(SINGLE_MUTANT_DIR)/$$mutant/$$run.log; \
-	        $(SINGLE_RUN); \
+	    for run in $(SETTING_MUTANT_RUNS); do \
+	        log=$(SETTING_MUTANT_DIR)/$$mutant/$$run.log; \
+	        $(SETTING_RUN); \
 	        if test "$$(tail -n 1 $$log)" = 'BENCH FAIL'; then \
 	            killed="$$killed $$run"; echo "$$mutant, $$run: $$(grep -m 1 '^error' $$log | cut -c 1-150)"; fi; \
 	    done; \
@@ -956,19 +846,29 @@ single-mutants: $(SINGLE_SRC)/design.json
 	done; \
 	exit $$status
 
-# how much of the change's wire and which spares in use lie in the windows that the sign-off's DRC deck ran on;
-# the self-test gives it a folder with no window, which must fail
-.PHONY: single-drc-windows single-drc-windows-selftest
-SINGLE_DRC = $(BUILD)/signoff/$(TOP)_single/drc
+# release 1.4's outline, pins and M9 supply straps: outline/release_1_4.def is cut by scripts/outline_cut.py from the
+# final DEF of release 1.4 (r29, sha256 208b60f1), which a build of commit 53e9445 writes with make single-eco as
+# build/single/eco/final.def. The sign-off's frozen check reads the cut; straps-check holds the layout's M9 supply
+# straps to it, and its self-test moves one strap, which must fail
+.PHONY: outline-cut straps-check straps-check-selftest
+OUTLINE_CUT = outline/release_1_4.def
+STRAPS_SELFTEST_DIR = $(BUILD)/selftest/straps
 
-single-drc-windows:
-	$(PYTHON_EXE) scripts/eco_drc_windows.py --drc $(SINGLE_DRC) --def $(SINGLE_ECO)/final.def \
-	    --changed $(SINGLE_ECO)/work/changed_nets.txt --spares eco/single/spares_used.txt | tee $(SINGLE_ECO)/drc_windows.txt
+outline-cut:
+	test -n "$(RELEASE_DEF)" || { echo "RELEASE_DEF names no final DEF of release 1.4"; exit 1; }
+	sha256sum $(RELEASE_DEF) | grep -q '^208b60f1' || { echo "$(RELEASE_DEF) is not release 1.4's final DEF"; exit 1; }
+	python3 scripts/outline_cut.py cut --def $(RELEASE_DEF) --release "release 1.4 (r29)" --macro fakeregfile_64x64 \
+	    --output $(OUTLINE_CUT)
 
-single-drc-windows-selftest:
-	rm -rf $(SINGLE_DIR)/selftest/drc && mkdir -p $(SINGLE_DIR)/selftest/drc
-	if $(PYTHON_EXE) scripts/eco_drc_windows.py --drc $(SINGLE_DIR)/selftest/drc --def $(SINGLE_ECO)/final.def \
-	    --changed $(SINGLE_ECO)/work/changed_nets.txt > $(SINGLE_DIR)/selftest/drc.txt 2>&1; then \
-	    echo "the window count passed a folder with no window"; exit 1; fi
-	grep '^FAIL' $(SINGLE_DIR)/selftest/drc.txt
-	@echo "the window count failed on a folder with no window, as it must"
+straps-check: $(FINAL).def
+	python3 scripts/outline_cut.py straps --cut $(OUTLINE_CUT) --def $(FINAL).def
+
+straps-check-selftest: $(FINAL).def
+	rm -rf $(STRAPS_SELFTEST_DIR) && mkdir -p $(STRAPS_SELFTEST_DIR)
+	sed '0,/ M9 1600 + SHAPE STRIPE ( 265960 2151 ) ( 265960 108549 )/s// M9 1600 + SHAPE STRIPE ( 264880 2151 ) ( 264880 108549 )/' \
+	    $(FINAL).def > $(STRAPS_SELFTEST_DIR)/moved.def
+	test $$(diff $(FINAL).def $(STRAPS_SELFTEST_DIR)/moved.def | grep -c '^>') = 1
+	if python3 scripts/outline_cut.py straps --cut $(OUTLINE_CUT) --def $(STRAPS_SELFTEST_DIR)/moved.def \
+	    > $(STRAPS_SELFTEST_DIR)/straps.txt 2>&1; then echo "the strap check passed a moved M9 strap"; exit 1; fi
+	grep '^FAIL' $(STRAPS_SELFTEST_DIR)/straps.txt
+	@echo "the strap check failed on a moved M9 strap, as it must"

@@ -405,13 +405,16 @@ the base's own nets of the same kind and range have. On r23 these are 1.50 um fo
 on M4-M7 and none below M2 for the clock leaves. ``make eco-range-selftest`` routes a changed trunk on M2 and M3 and
 sees the stage refuse it.
 
-``make single-checks ECO_OUT=<folder>`` runs the project's own layout checks that apply to a metal-only change on
+``make eco-checks ECO_OUT=<folder> SPARES_USED=<list>`` (``make single-checks`` in release 1.4) runs the project's own layout checks that apply to a metal-only change on
 the changed layout, with the spares in use counted: the spare check, the scan shift, the clock report, the scan
 enable report, the floorplan check, the clock gate enables, the SLVT share and the bus plan. The floorplan check
 reads the changed layout's final database there, since the change has no placed database of its own.
 
 Release 1.4 ECO
 ---------------
+
+Since release 1.5 the patches of this change are in the main sources, and the ``single-*`` targets named below
+exist only in a checkout of commit ``53e9445``, which rebuilds release 1.4's layout (eco/single/README.rst).
 
 Release 1.4 adds the single-issue setting (doc/interface.rst, Registers) to release 1.3's layout by a change of the
 metal layers alone. The RTL change is eco/single/rtl.patch: the decode stage gains the register ``issue_single``,

@@ -442,6 +442,10 @@ bench replaced, which must follow any change of design.json's list of RTL files.
 Single-issue setting (release 1.4)
 ----------------------------------
 
+Since release 1.5 these patches are in rtl/, model/ and tb/, and the locked testbench and model are the patched
+ones. The copy, its configuration and ``make single-mutants`` belong to commit ``53e9445``; on the main line the same
+faults and release 1.3's RTL are run by ``make setting-mutants`` against the main RTL.
+
 Release 1.4 adds the register ``issue`` (field ``single``, doc/interface.rst, Registers). Its RTL, model and bench
 changes are patches in eco/single (rtl.patch, model.patch, tb.patch), applied by ``make single-src`` to copies of
 the frozen files in build/single/src, whose design description signoff/pungwe_seq_single.toml names. The frozen

@@ -66,6 +66,7 @@ module pungwe_seq #(
   logic [31:0]            dec_sequence;
   logic [4:0]             dec_order_index;
   logic                   dec_ready;
+  logic                   issue_single;
   logic [ORDER_DEPTH-1:0] order_ready;
 
   // back to front
@@ -154,7 +155,8 @@ module pungwe_seq #(
     .dec_uop1       (dec_uop1),
     .dec_sequence   (dec_sequence),
     .dec_order_index(dec_order_index),
-    .dec_ready      (dec_ready)
+    .dec_ready      (dec_ready),
+    .issue_single   (issue_single)
   );
 
   seq_order #(
@@ -280,6 +282,7 @@ module pungwe_seq #(
     .dec_order_index   (dec_order_index),
     .dec_ready         (dec_ready),
     .order_ready       (order_ready),
+    .single            (issue_single),
     .look_valid        (look_valid),
     .look_pair         (look_pair),
     .look_class        (look_class),

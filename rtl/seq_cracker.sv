@@ -16,7 +16,9 @@ module seq_cracker (
   output logic [179:0] dec_uop1,
   output logic [31:0]  dec_sequence,
   output logic [4:0]   dec_order_index,
-  input  logic         dec_ready
+  input  logic         dec_ready,
+
+  output logic         issue_single
 );
 
   localparam logic [3:0] CLASS_OUTER = 4'd1;
@@ -170,6 +172,20 @@ module seq_cracker (
   end
 
   assign control = ~control_n;
+
+  // issue register, field single: one micro-op a transfer at the east port. It is clocked freely, with its enable
+  // on the D side and a synchronous reset, as the lookup stage's valid bits are
+  logic issue_write;
+
+  assign issue_write = config_valid & (decode_word[27:24] == 4'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_single <= 1'b0;
+    end else if (issue_write) begin
+      issue_single <= scalar[0];
+    end
+  end
 
   // predicate read
   logic [63:0] column_predicate;

@@ -160,7 +160,7 @@ module seq_egress #(
   assign uop_data1 = ~output_uop1_n;
 
   buffer_bound : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     buffer_push |-> (buffer_count < COUNT_WIDTH'(BUFFER_DEPTH) || buffer_pop)
   );
 

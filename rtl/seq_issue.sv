@@ -16,6 +16,7 @@ module seq_issue #(
   input  logic [4:0]             dec_order_index,
   output logic                   dec_ready,
   input  logic [ORDER_DEPTH-1:0] order_ready,
+  input  logic                   single,
 
   output logic                   look_valid,
   output logic                   look_pair,
@@ -178,9 +179,10 @@ module seq_issue #(
   // the entry above each one, so that the pair's entry is read without an adder
   assign entry_valid_above = {entry_valid[0], entry_valid[63:1]};
 
-  // issue decision. A pair whose second tag is still in flight issues lane 0 alone, and its second micro-op stays
-  // in the lookup stage as a single one.
+  // issue decision. A pair whose second tag is still in flight, or any pair while single issue is set, issues lane 0
+  // alone, and its second micro-op stays in the lookup stage as a single one.
   logic                    pair_busy;
+  logic                    pair_alone;
   logic                    tags_free;
   logic                    order_clear;
   logic                    stage_memory;
@@ -188,8 +190,9 @@ module seq_issue #(
   logic                    credit_available;
 
   assign pair_busy = entry_valid_above[next_tag[5:0]];
-  assign split = stage_valid[1] && pair_busy;
-  assign issue_pair = stage_valid[1] && !pair_busy;
+  assign pair_alone = pair_busy || single;
+  assign split = stage_valid[1] && pair_alone;
+  assign issue_pair = stage_valid[1] && !pair_alone;
   assign tags_free = !entry_valid[next_tag[5:0]];
   assign stage_memory = (look_class == 3'd4) || (look_class == 3'd5);
   assign credit_available = credit_count != '0;
@@ -552,27 +555,27 @@ module seq_issue #(
 
   // invariants
   pair_is_outer_product : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     stage_valid[1] |-> (stage_valid[0] && stage_uop0[9:7] == 3'd1 && stage_uop1[9:7] == 3'd1)
   );
 
   allocate_free_entry : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     issue_fire |-> ((entry_valid & (allocate_lane0 | allocate_lane1)) == '0)
   );
 
   allocate_written : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     issue_fire |-> (((allocate_lane0 | allocate_lane1) & ~entry_write) == '0)
   );
 
   free_valid_entry : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     ((free_entry & ~entry_valid) == '0)
   );
 
   skid_copy : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     skid_lookup == skid_valid[0]
   );
 
@@ -586,7 +589,7 @@ module seq_issue #(
   end
 
   count_slot_free : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (issue_fire && count_start) |->
       !(entry_valid[count_older[0][5:0]] && entry_wrap[count_older[0][5:0]] == count_older[0][6]) &&
       !(entry_valid[count_older[1][5:0]] && entry_wrap[count_older[1][5:0]] == count_older[1][6]) &&
@@ -594,17 +597,17 @@ module seq_issue #(
   );
 
   count_no_overlap : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (count_allocate & (count_hit0 | count_hit1)) == '0
   );
 
   count_pair_room : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     count_pair |-> count_read1 != 2'd0
   );
 
   credit_bound : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     credit_count <= CREDIT_WIDTH'(EGRESS_CREDITS)
   );
 

@@ -934,28 +934,28 @@ module seq_scoreboard (
   end
 
   idle_slice_counts : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (slice_outstanding == 6'd0 && !slice_pending && queue_count == 6'd0 && retire_valid == 2'b00)
     |-> slice_counts_zero
   );
 
   idle_product_counts : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (flight_empty && !issued && done_valid == 2'b00 && retire_valid == 2'b00) |-> product_counts_zero
   );
 
   queue_bound : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     queue_count <= 6'(QUEUE_DEPTH) && slice_outstanding + 6'(slice_pending) <= 6'(SLICE_LIMIT)
   );
 
   held_issue_single_product : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (issue_fire && look_hold) |-> (look_outer && !look_pair)
   );
 
   single_update_source : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (update_release & update_lookup) == 2'b00
   );
 

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FAULTS = [
     "backpressure", "barrier", "bogus", "cfgearly", "drop", "dup", "early", "field", "gapready", "hold", "lane1",
     "latency", "liveness", "memorder", "noreply", "order", "ordertable", "ordlate", "ordready", "over64",
-    "readyreset", "readyslow", "resetreply", "spurious", "stale", "tag", "tags63", "throughput", "xout",
+    "readyreset", "readyslow", "resetreply", "single", "spurious", "stale", "tag", "tags63", "throughput", "xout",
     "rpt_config", "rpt_dropped", "rpt_early", "rpt_hold", "rpt_inflight", "rpt_lane", "rpt_lane0last", "rpt_late",
     "rpt_nolast", "rpt_pairnone", "rpt_reset", "rpt_status", "rpt_tag", "rpt_twolast",
 ]

@@ -254,7 +254,9 @@ module pungwe_seq (
             void'(crack.pending.pop_front());
             void'(ready_edge.pop_front());
           end
-          if (bug != "throughput" && crack.pending.size() != 0 && ready_edge[0] <= now && lane0.outer &&
+          // issue.single: a bound micro-op leaves alone
+          if (bug != "throughput" && (bug == "single" || !lane0.bound) && crack.pending.size() != 0 &&
+              ready_edge[0] <= now && lane0.outer &&
               crack.pending[0].instr == lane0.instr && may_issue(crack.pending[0], lane0)) begin
             data1_q <= issue(crack.pending.pop_front());
             void'(ready_edge.pop_front());
