@@ -145,6 +145,15 @@ $(LAYOUT_PNG): $(FINAL).def flow/layout_picture.py
 	INPUT_DEF=$(FINAL).def OUTPUT_PNG=$@ $(LAYOUT_DRAW) flow/layout_picture.py > $(LOG_DIR)/layout_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 
+# the same small picture of the placed layout, for trial records
+PLACED_LAYOUT_PNG = $(BUILD)/placed_layout.png
+.PHONY: placed-picture
+placed-picture: $(PLACED_LAYOUT_PNG)
+
+$(PLACED_LAYOUT_PNG): $(PLACED).def flow/layout_picture.py
+	INPUT_DEF=$(PLACED).def OUTPUT_PNG=$@ $(LAYOUT_DRAW) flow/layout_picture.py > $(LOG_DIR)/placed_picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/placed_picture.log; exit 1; }
+
 $(ROUTED_PNG): $(ROUTED).def flow/picture.tcl
 	INPUT_DEF=$(ROUTED).def OUTPUT_PNG=$@ $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
@@ -250,7 +259,7 @@ bus-plan-selftest: | $(LIB_FILES)
 	rm -rf $(BUS_SELFTEST_DIR)
 	mkdir -p $(BUS_SELFTEST_DIR)
 	cp constraints/pungwe_seq_common.sdc $(BUS_SELFTEST_DIR)/
-	sed 's/-period 1176 /-period 900 /' $(FUNC_SDC) > $(BUS_SELFTEST_DIR)/short_period.sdc
+	sed 's/-period 1000 /-period 900 /' $(FUNC_SDC) > $(BUS_SELFTEST_DIR)/short_period.sdc
 	! cmp -s $(FUNC_SDC) $(BUS_SELFTEST_DIR)/short_period.sdc
 	if INPUT_DB=$(REPORT_DB) SDC_FILE=$(BUS_SELFTEST_DIR)/short_period.sdc REPORT_FILE=$(BUS_SELFTEST_DIR)/bus_plan.txt \
 	    $(PNR) scripts/bus_plan.tcl > $(BUS_SELFTEST_DIR)/bus_plan.log 2>&1; then \
@@ -272,7 +281,7 @@ gate-enables-selftest: $(FAST_LIB_FILES) | $(LIB_FILES)
 	rm -rf $(GATE_SELFTEST_DIR)
 	mkdir -p $(GATE_SELFTEST_DIR)
 	cp constraints/pungwe_seq_common.sdc $(GATE_SELFTEST_DIR)/
-	sed 's/-period 1176 /-period 700 /' $(FUNC_SDC) > $(GATE_SELFTEST_DIR)/short_period.sdc
+	sed 's/-period 1000 /-period 700 /' $(FUNC_SDC) > $(GATE_SELFTEST_DIR)/short_period.sdc
 	! cmp -s $(FUNC_SDC) $(GATE_SELFTEST_DIR)/short_period.sdc
 	if INPUT_DB=$(REPORT_DB) SDC_FILE=$(GATE_SELFTEST_DIR)/short_period.sdc \
 	    REPORT_FILE=$(GATE_SELFTEST_DIR)/gate_enable_path.rpt $(PNR) scripts/gate_enables.tcl \
@@ -872,3 +881,17 @@ straps-check-selftest: $(FINAL).def
 	    > $(STRAPS_SELFTEST_DIR)/straps.txt 2>&1; then echo "the strap check passed a moved M9 strap"; exit 1; fi
 	grep '^FAIL' $(STRAPS_SELFTEST_DIR)/straps.txt
 	@echo "the strap check failed on a moved M9 strap, as it must"
+
+# setup at SS on the placed database, with the clock gates at their estimated early latency (flow/gate_latency.tcl),
+# every failing endpoint grouped by class (scripts/timing_classes.py); TRIAL_DB names another placed database, and
+# SLACK_MAX=50 lists the endpoints under 50 ps instead
+.PHONY: trial-timing
+TRIAL_DB ?= $(PLACED).odb
+TRIAL_DIR ?= $(REPORT_DIR)/trial
+
+trial-timing: | $(LIB_FILES)
+	@mkdir -p $(TRIAL_DIR)
+	INPUT_DB=$(TRIAL_DB) SDC_FILE=$(FUNC_SDC) SLACK_MAX=$(or $(SLACK_MAX),0) OUTPUT_FILE=$(TRIAL_DIR)/failing.tsv REPORT_FILE=$(TRIAL_DIR)/paths.rpt \
+	    $(PNR) scripts/trial_timing.tcl > $(TRIAL_DIR)/trial_timing.log 2>&1 || { tail -20 $(TRIAL_DIR)/trial_timing.log; exit 1; }
+	grep -e '^clock gates' -e '^failing' $(TRIAL_DIR)/trial_timing.log
+	python3 scripts/timing_classes.py $(TRIAL_DIR)/failing.tsv | tee $(TRIAL_DIR)/classes.txt

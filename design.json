@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -36,18 +36,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=hazards",
-      "+test=memory",
-      "+test=barriers",
-      "+test=tables",
-      "+test=backpressure",
-      "+test=config",
-      "+test=reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=workload +period_ns=1.000",
+      "+test=latency +period_ns=1.000",
+      "+test=hazards +period_ns=1.000",
+      "+test=memory +period_ns=1.000",
+      "+test=barriers +period_ns=1.000",
+      "+test=tables +period_ns=1.000",
+      "+test=backpressure +period_ns=1.000",
+      "+test=config +period_ns=1.000",
+      "+test=reset +period_ns=1.000",
+      "+test=random +seed=1 +period_ns=1.000",
+      "+test=random +seed=2 +period_ns=1.000",
+      "+test=random +seed=3 +period_ns=1.000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,4 @@
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 
 # scan_en is low in functional operation, so the scan data pins and the test enables of the clock gates are idle
 set_case_analysis 0 [get_ports scan_en]

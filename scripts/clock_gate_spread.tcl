@@ -90,11 +90,14 @@ puts "spare flops in use counted as clock sinks: $used_flops"
 
 # sinks by gate
 set gates [dict create]
+set sums [dict create]
 foreach sink $sinks {
     lassign $sink name gate x y time
     if {![dict exists $gates $gate]} {
         dict set gates $gate [list 0 1e9 1e9 -1e9 -1e9 1e9 -1e9 ""]
+        dict set sums $gate 0.0
     }
+    dict set sums $gate [expr {[dict get $sums $gate] + $time}]
     lassign [dict get $gates $gate] count x0 y0 x1 y1 early late late_sink
     if {$time > $late} { set late_sink $name }
     dict set gates $gate [list [incr count] [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] \
@@ -102,7 +105,9 @@ foreach sink $sinks {
 }
 
 set out [open $report_file w]
-puts $out "gate,master,gate_x,gate_y,sinks,sink_x_min,sink_y_min,sink_x_max,sink_y_max,earliest,latest,latest_sink"
+# gate_clk: the arrival at the gate's own clock pin, which times its enable; lead: the mean sink arrival behind it
+# less that (for the ungated tree, empty)
+puts $out "gate,master,gate_x,gate_y,sinks,sink_x_min,sink_y_min,sink_x_max,sink_y_max,earliest,latest,latest_sink,gate_clk,mean,lead"
 set rows {}
 dict for {gate entry} $gates {
     lassign $entry count x0 y0 x1 y1 early late late_sink
@@ -114,8 +119,15 @@ dict for {gate entry} $gates {
         set master [[$inst getMaster] getName]
         lassign [centre [$inst getBBox]] gx gy
     }
-    puts $out [format "%s,%s,%.2f,%.2f,%d,%.2f,%.2f,%.2f,%.2f,%.2f,%.2f,%s" $gate $master $gx $gy $count $x0 $y0 $x1 $y1 \
-        $early $late $late_sink]
+    set mean [expr {[dict get $sums $gate] / $count}]
+    if {$gate eq "clk"} {
+        lassign {"" ""} gate_clk lead
+    } else {
+        set gate_clk [format %.2f [arrival "[string map {\\ {}} $gate]/CLK"]]
+        set lead [format %.2f [expr {$mean - $gate_clk}]]
+    }
+    puts $out [format "%s,%s,%.2f,%.2f,%d,%.2f,%.2f,%.2f,%.2f,%.2f,%.2f,%s,%s,%.2f,%s" $gate $master $gx $gy $count $x0 $y0 \
+        $x1 $y1 $early $late $late_sink $gate_clk $mean $lead]
     lappend rows [list $gate $count $x0 $y0 $x1 $y1 $early $late [expr {$late - $early}]]
 }
 close $out

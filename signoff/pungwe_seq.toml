@@ -45,3 +45,8 @@ min = 250
 start = "outline/release_1_4.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.5 replaces release 1.4 in the SoC floorplan unchanged: inside the outline everything may change"
+
+# the 1.0 GHz grade of release 1.5: the functional clock's period at SS, shorter than the locked limits' 1.176 ns
+[[goal]]
+figure = "period_ns"
+max = 1.000
