@@ -12,7 +12,7 @@ import sys
 # (class, where, pattern): where is start, end or through
 CLASSES = [
     ("ordering range compare", "through", r"^u_order\."),
-    ("scoreboard read to clock-gate enables", "end", r"gate_cell/ENA$"),
+    ("clock-gate enables", "end", r"gate_cell/ENA$"),
     ("scoreboard read to hazard decision", "start", r"macro_cell"),
     ("report bus stage", "through", r"^report\."),
     ("completion stage", "through", r"^completion\."),

@@ -34,6 +34,9 @@ module pungwe_seq (
   input  logic [95:0]  cpl_data0,
   input  logic [95:0]  cpl_data1
 );
+  // the ordering table of the interface specification
+  localparam int ORDER_DEPTH = 8;
+
   string bug;
   pungwe_seq_model crack;
   logic sync1 = 0;
@@ -67,7 +70,7 @@ module pungwe_seq (
                     (bug == "readyreset" ? ready_q : ready_q & !internal_reset) && !(bug == "backpressure" && now % 100 < 5) &&
                     !(bug == "readyslow" && slow2_q) &&
                     (crack.pending.size() == 0 || crack.instr_count - crack.pending[0].instr < 124) &&
-                    (crack.ranges_open() < 14 || bug == "ordertable");
+                    (crack.ranges_open() + 2 <= ORDER_DEPTH || bug == "ordertable");
   assign ord_ready = (bug == "gapready" && !sync3 && sync2 && !sync1) || ready_q & !internal_reset & !(bug == "ordready" && now == 700);
   assign uop_valid = bug == "lane1" && now == 700 ? 2'b10 : bug == "spurious" && now == 30 ? 2'b01 : valid_q & {2{!internal_reset}};
   assign uop_data0 = data0_q;
