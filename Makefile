@@ -375,7 +375,7 @@ bench-selftest:
 # sign-off: the whole run, and the timing groups alone between layouts. Both read the files that the
 # configuration names under build/, so they judge the default build folder
 # the sign-off command, then the project's own checks of what it does not measure; both always run
-OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check
+OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check handoff-outline straps-check
 
 own-checks: $(OWN_CHECKS)
 
@@ -572,7 +572,7 @@ signoff: $(HANDOFF_VIEWS)
 VIEW_SDC_DIR = $(BUILD)/view_sdc
 VIEW_SDC = $(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC))
 
-handoff: $(HANDOFF_VIEWS) handoff-check
+handoff: $(HANDOFF_VIEWS) handoff-check handoff-outline
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(@D)
@@ -895,3 +895,20 @@ trial-timing: | $(LIB_FILES)
 	    $(PNR) scripts/trial_timing.tcl > $(TRIAL_DIR)/trial_timing.log 2>&1 || { tail -20 $(TRIAL_DIR)/trial_timing.log; exit 1; }
 	grep -e '^clock gates' -e '^failing' $(TRIAL_DIR)/trial_timing.log
 	python3 scripts/timing_classes.py $(TRIAL_DIR)/failing.tsv | tee $(TRIAL_DIR)/classes.txt
+
+# the hand-off LEF's outline and signal pins against release 1.4's (the cut in outline/); the self-test moves one pin
+# by one track in a copy of the LEF, which must fail
+.PHONY: handoff-outline handoff-outline-selftest
+LEF_OUTLINE = python3 scripts/lef_outline.py --macro $(TOP) --cut $(OUTLINE_CUT)
+
+handoff-outline: $(HANDOFF_DIR)/$(TOP).lef scripts/lef_outline.py
+	$(LEF_OUTLINE) --lef $(HANDOFF_DIR)/$(TOP).lef
+
+handoff-outline-selftest: $(HANDOFF_DIR)/$(TOP).lef scripts/lef_outline.py
+	@mkdir -p $(BUILD)/selftest/lef_outline
+	sed 's/RECT  0 107.328 0.07 107.36 ;/RECT  0 107.376 0.07 107.408 ;/' $(HANDOFF_DIR)/$(TOP).lef > $(BUILD)/selftest/lef_outline/moved.lef
+	test $$(diff $(HANDOFF_DIR)/$(TOP).lef $(BUILD)/selftest/lef_outline/moved.lef | grep -c '^>') = 1
+	if $(LEF_OUTLINE) --lef $(BUILD)/selftest/lef_outline/moved.lef > $(BUILD)/selftest/lef_outline/check.txt 2>&1; then \
+	    echo "the outline check passed a LEF with a moved pin"; exit 1; fi
+	grep '^FAIL pin in_valid\[0\]' $(BUILD)/selftest/lef_outline/check.txt
+	@echo "the outline check failed on a LEF with a moved pin, as it must"

@@ -36,6 +36,8 @@ module pungwe_seq (
 );
   // the ordering table of the interface specification
   localparam int ORDER_DEPTH = 8;
+  // a micro-op that waits for a completion at edge c is taken at edge c + 8 at the earliest, as in the RTL
+  localparam int RELEASE_EDGES = 7;
 
   string bug;
   pungwe_seq_model crack;
@@ -52,6 +54,7 @@ module pungwe_seq (
   int now = 0;
   int ready_edge [$];
   pungwe_seq_uop inflight [$];
+  pungwe_seq_uop released [$];
   logic [31:0] barrier_tag [$];
   int next_tag = 0;
   int slot1_base;
@@ -92,22 +95,32 @@ module pungwe_seq (
   end
 
   function automatic bit may_issue(pungwe_seq_uop uop, pungwe_seq_uop lane0);
-    if (bug != "early")
+    if (bug != "early") begin
       foreach (inflight[i])
         if (pungwe_seq_model::conflict(inflight[i], uop)) begin
           was_blocked = 1;
           return 0;
         end
+      foreach (released[i])
+        if (pungwe_seq_model::conflict(released[i], uop)) begin
+          was_blocked = 1;
+          return 0;
+        end
+    end
     if (bug == "liveness" && was_blocked) begin
       was_blocked = 0;
       stall_until = now + 60;
     end
     if (now < stall_until)
       return 0;
-    if (bug != "memorder")
+    if (bug != "memorder") begin
       foreach (inflight[i])
         if (pungwe_seq_model::memory_order(inflight[i], uop))
           return 0;
+      foreach (released[i])
+        if (pungwe_seq_model::memory_order(released[i], uop))
+          return 0;
+    end
     if (lane0 != null && (pungwe_seq_model::conflict(lane0, uop) || pungwe_seq_model::memory_order(lane0, uop)))
       return 0;
     if (bug != "barrier" && uop.memory)
@@ -151,6 +164,7 @@ module pungwe_seq (
       crack.reset();
       ready_edge.delete();
       inflight.delete();
+      released.delete();
       barrier_tag.delete();
       next_tag = 0;
       if (bug != "xout")
@@ -163,6 +177,8 @@ module pungwe_seq (
     end else begin
       bit port_free;
       // completions
+      while (released.size() != 0 && now >= released[0].complete_edge + RELEASE_EDGES)
+        void'(released.pop_front());
       for (int lane = 0; lane < 2; lane++)
         if (cpl_valid[lane]) begin
           int tag;
@@ -171,6 +187,8 @@ module pungwe_seq (
             if (inflight[i].tag == tag) begin
               if (inflight[i].range != null)
                 inflight[i].range.complete_edge = now;
+              inflight[i].complete_edge = now;
+              released.push_back(inflight[i]);
               inflight.delete(i);
               break;
             end else if (bug == "bogus" && i == inflight.size() - 1) begin
