@@ -9,7 +9,7 @@ array release the hazard state and the ordering table, and their status is carri
 cluster as completion reports. The ordering unit answers two core load and store checks per cycle against the
 outstanding streaming memory ranges.
 
-The block is implemented flat in ASAP7 with one clock, ``clk`` at 850 MHz (1.176 ns) at the SS corner (0.63 V,
+The block is implemented flat in ASAP7 with one clock, ``clk`` at 1.0 GHz (1.000 ns) at the SS corner (0.63 V,
 100 C). What is seen at the ports and registers is specified in doc/interface.rst. This document describes how the
 block meets it, with the floorplan, clocking and the sizes and margins that follow from them.
 
@@ -49,7 +49,7 @@ Modes
 =========== ========= ============ ============================================================
 mode        period    ``scan_en``  use
 =========== ========= ============ ============================================================
-``func``    1.176 ns  0            functional operation
+``func``    1.000 ns  0            functional operation
 ``shift``   10 ns     1            scan shift through 16 chains, ``scan_in[i]`` to ``scan_out[i]``; the
                                    SDC leaves ``scan_en`` free so that its tree is timed
 =========== ========= ============ ============================================================
@@ -364,21 +364,41 @@ measured by the sign-off's own power and drop checks in a configuration of its o
 Timing budgets
 --------------
 
+Release 1.5 runs the same RTL and pipeline as release 1.4 at 1.000 ns (architecture, Release 1.5: a 1.0 GHz grade).
+The port delays are the channel's and the array's, not a share of the period, so they stay 470 and 420 ps, and every
+port budget loses the whole 176 ps. Releases 1.0 to 1.4 had the figures in brackets.
+
 ============================ ================================================================================
-path                         budget
+path                         budget at 1.000 ns (1.176 ns)
 ============================ ================================================================================
-period                       1,176 ps; 1,141 ps after the 35 ps setup uncertainty, with 5% OCV on cells and
-                             nets
-west inputs to the port      1,176 − 470 − 35 = 671 ps from the pin to the west port registers
-registers
-west outputs                 1,176 − 470 − 35 = 671 ps from the clock to the pin, less the output register's
+period                       1,000 ps (1,176); 965 ps (1,141) after the 35 ps setup uncertainty, with 5% OCV on
+                             cells and nets
+west inputs to the port      1,000 − 470 − 35 = 495 ps (671) from the pin to the west port registers for the
+registers                    input buffer, wire, OCV and the register's setup, so every west input has its register
+                             at the pin
+west outputs                 1,000 − 470 − 35 = 495 ps (671) from the clock to the pin, less the output register's
                              clock-to-output
-east inputs and outputs      1,176 − 420 − 35 = 721 ps
-scoreboard read to decision  218 ps of read data with the 10% derate is 240 ps, which leaves about 870 ps for the
-                             hazard decision and tag allocation; the decision's parts that do not depend on the read
-                             data are registered one cycle ahead
+east inputs and outputs      1,000 − 420 − 35 = 545 ps (721)
+scoreboard read to decision  218 ps of read data with the 10% derate is 240 ps, which leaves 965 − 240 = 725 ps
+                             (901) for the hazard decision, the clock-gate enables and tag allocation, less the
+                             setup of the register or gate at the end; the decision's parts that do not depend on
+                             the read data are registered one cycle ahead
+clock-gate enables           a gate's clock pin leads the registers behind it by 24 to 124 ps (r23,
+                             flow/gate_leads.csv), and the ICG's setup is 50 to 95 ps by size, so an enable has
+                             965 − lead − setup: 746 to 891 ps at 1.000 ns. Timing before the tree sets each gate
+                             at its lead (flow/gate_latency.tcl, design review DR-21)
+long bus stages              one cycle each, no station added (the locked bench states every latency): the report
+                             stage from the east input registers to its station, 129.9 um, and the completion
+                             stage to its station, 50.7 um; the bus plan's wire model gives them 16.7 and 8.8 ps
+                             (doc/bus_plan.rst), and the rest of 965 ps is logic
 port-register skew           within 30 ps of the mean clock arrival at every corner (ASAP7 limit of the sign-off)
 ============================ ================================================================================
+
+What the layout gives against these (r32, the first layout at 1.000 ns, runs/r32-trial-1ghz.rst): setup +54.3 ps at
+SS in the sign-off; gate enables +97.8 ps at worst (``make gate-enables``); bus stages +64.8 ps at worst (the report
+stage to its station), the completion stage to its station +94.9 ps, the port stages +219.8 to +340.9 ps
+(``make bus-plan``). Synthesis at 1.000 ns builds the cones for the shorter period: the stages that r23 and r29
+predicted to fail at 1.000 ns from their slack at 1.176 ns meet it without an RTL change.
 
 Port budgets are counted from the mean clock arrival at the registers, so the clock tree's insertion delay does not
 eat into them.

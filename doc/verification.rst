@@ -59,7 +59,8 @@ tags that are not in flight.
 Timing convention
 -----------------
 
-The clock period is taken from ``+period_ns`` (1.176 ns). The bench drives every input at the falling edge of ``clk``
+The clock period is taken from ``+period_ns``, which falls back to 1.176 ns; since release 1.5 every run is given
+``+period_ns=1.000`` (design review DR-23). The bench drives every input at the falling edge of ``clk``
 and samples every port at the rising edge, so the block sees stable inputs and the bench sees the outputs of the
 previous cycle. Edges are numbered from the first rising edge. A transfer is accepted at an edge that samples
 ``in_ready`` and ``in_valid[0]`` high. A latency is the number of the edge after which the answer is on the port,
@@ -127,7 +128,7 @@ edge, the port, and what was expected and seen.
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below and adds ``+period_ns=1.176``. Each run first resets the
+The sign-off command runs the bench once for each entry below, each with ``+period_ns=1.000`` from design.json. Each run first resets the
 block for eight edges.
 
 ========================== ========= =======================================================================================
@@ -249,6 +250,17 @@ The stand-in forms its micro-ops and hazards with the reference model's own clas
 the stand-in share would go unseen by the self-test. The RTL's own assertions are not guarded against the cycles
 before the first reset acts: from an all-ones start the assertion ``credit_bound`` in ``seq_issue`` fails at the first
 edge. No run of the sign-off has met it so far.
+
+Since release 1.5 the stand-in leaves bound micro-ops alone (with the fault ``single``, which pairs them anyway and
+fails 10 of the 12 runs), holds 8 ordering entries as the specification says (it held 16), and keeps a completed
+micro-op blocking hazards and memory order for 7 more edges, as the RTL does. Making the stand-in pass the bench
+showed two weaknesses of the locked bench, which stay as they are:
+
+* The memory run holds four loads' completions for ever (``free_meets_allocation``), and the later sections restart
+  sequence tags at 1, so a correct block that runs memory traffic faster than the RTL reuses a held tag and never
+  goes idle. The RTL ends about 30 tags short of its held ones.
+* The check that a section took at least one bound micro-op depends on timing: the RTL fails it in the random run of
+  seeds 6 and 48, which the sign-off does not run, and the stand-in passes seed 3 with one bound micro-op taken.
 
 Figures
 -------
