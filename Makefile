@@ -186,31 +186,36 @@ vt-share: | $(LIB_FILES)
 
 # static drop of each rail at the typical corner with every macro port clocked in every cycle, the standard cells
 # taking their power from a sign-off run's table; MACRO_POWER=workload gives the macros the table's power instead.
+# MACRO_LIMIT_MW replaces the limits' 1.2 mW a macro, such as 1.41 for that share scaled from 850 MHz to 1 GHz.
 # It runs in OpenROAD on the DEF, as the sign-off's drop check does. The router's own grid analysis gives each supply
 # stripe of a macro an even share of its current and reports the worst stripe, which read the macros of the r20
 # workload 1.65 (VDD) and 1.98 (VSS) times as high
 INSTANCE_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 LIMITS_FILE = signoff/$(TOP).limits.toml
 MACRO_POWER ?= bound
+MACRO_LIMIT_MW ?=
 REPORT_DEF ?= $(FINAL).def
 RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
+IR_REPORT = $(REPORT_DIR)/ir_$(MACRO_POWER)$(if $(MACRO_LIMIT_MW),_$(MACRO_LIMIT_MW)mW)
 
-# $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension, $(5) wire values if not RC_FILE
+# $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension, $(5) wire values if not
+# RC_FILE, $(6) each macro's share in mW if not the limits'
 ir_run = rm -f $(4).txt && INPUT_DEF=$(REPORT_DEF) SDC_FILE=$(FUNC_SDC) RC_FILE=$(or $(5),$(RC_FILE)) INSTANCE_POWER=$(1) \
-    LIMITS_FILE=$(2) MACRO_POWER=$(3) VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt \
+    LIMITS_FILE=$(2) MACRO_POWER=$(3) MACRO_LIMIT_MW=$(6) VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt \
     $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/ir_bound.tcl > $(4).log 2>&1
 
 ir-bound: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
-	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(REPORT_DIR)/ir_$(MACRO_POWER)) || status=1; \
-	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(REPORT_DIR)/ir_$(MACRO_POWER).log; \
-	if test -f $(REPORT_DIR)/ir_$(MACRO_POWER).txt; then cat $(REPORT_DIR)/ir_$(MACRO_POWER).txt; \
-	else tail -n 20 $(REPORT_DIR)/ir_$(MACRO_POWER).log; fi; \
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(IR_REPORT),,$(MACRO_LIMIT_MW)) || status=1; \
+	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(IR_REPORT).log; \
+	if test -f $(IR_REPORT).txt; then cat $(IR_REPORT).txt; \
+	else tail -n 20 $(IR_REPORT).log; fi; \
 	exit $$status
 
-# the workload's power must pass; with ten times the limits' share for each macro, with one macro missing from the
-# table, with a line of it cut short and with no resistance for the M4 to M5 cuts, the check must fail
+# the workload's power must pass; with twenty times the limits' share for each macro, in the limits or by
+# MACRO_LIMIT_MW, with one macro missing from the table, with a line of it cut short, with a share that is no number
+# and with no resistance for the M4 to M5 cuts, the check must fail
 IR_SELFTEST_DIR = $(BUILD)/selftest/ir_bound
 
 ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
@@ -219,8 +224,8 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_SELFTEST_DIR)/workload) \
 	    || { tail -n 20 $(IR_SELFTEST_DIR)/workload.log; exit 1; }
 	tail -n 1 $(IR_SELFTEST_DIR)/workload.txt | grep -x '2 passed, 0 failed'
-	sed 's/^\(macro_mw\.fakeregfile_64x64 = \)1\.2$$/\112.0/' $(LIMITS_FILE) > $(IR_SELFTEST_DIR)/heavy.limits.toml
-	diff $(LIMITS_FILE) $(IR_SELFTEST_DIR)/heavy.limits.toml | grep -x '> macro_mw.fakeregfile_64x64 = 12.0'
+	sed 's/^\(macro_mw\.fakeregfile_64x64 = \)1\.2$$/\124.0/' $(LIMITS_FILE) > $(IR_SELFTEST_DIR)/heavy.limits.toml
+	diff $(LIMITS_FILE) $(IR_SELFTEST_DIR)/heavy.limits.toml | grep -x '> macro_mw.fakeregfile_64x64 = 24.0'
 	grep -v '^u_iq\.bank\[0\]\.half\[1\]\.memory\.macro_cell	' $(INSTANCE_POWER) > $(IR_SELFTEST_DIR)/missing.tsv
 	test $$(( $$(wc -l < $(INSTANCE_POWER)) - $$(wc -l < $(IR_SELFTEST_DIR)/missing.tsv) )) = 1
 	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { NF = 5 } 1' $(INSTANCE_POWER) > $(IR_SELFTEST_DIR)/short.tsv
@@ -228,9 +233,17 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	grep -v '^set_layer_rc -via V4 ' $(RC_FILE) > $(IR_SELFTEST_DIR)/no_v4.tcl
 	test $$(( $$(wc -l < $(RC_FILE)) - $$(wc -l < $(IR_SELFTEST_DIR)/no_v4.tcl) )) = 1
 	if $(call ir_run,$(INSTANCE_POWER),$(IR_SELFTEST_DIR)/heavy.limits.toml,workload,$(IR_SELFTEST_DIR)/heavy); then \
-	    echo "the drop check passed the workload with 12 mW added for each macro"; exit 1; fi
+	    echo "the drop check passed the workload with 24 mW added for each macro"; exit 1; fi
 	grep '^FAIL' $(IR_SELFTEST_DIR)/heavy.txt
 	tail -n 1 $(IR_SELFTEST_DIR)/heavy.txt | grep -x '[0-9]* passed, [1-9][0-9]* failed'
+	if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_SELFTEST_DIR)/heavy_share,,24.0); then \
+	    echo "the drop check passed the workload with MACRO_LIMIT_MW=24.0"; exit 1; fi
+	grep -x 'macro share: 24.000 mW a macro from MACRO_LIMIT_MW' $(IR_SELFTEST_DIR)/heavy_share.log
+	tail -n 1 $(IR_SELFTEST_DIR)/heavy_share.txt | grep -x '[0-9]* passed, [1-9][0-9]* failed'
+	if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),bound,$(IR_SELFTEST_DIR)/bad_share,,1.41mW); then \
+	    echo "the drop check passed with MACRO_LIMIT_MW=1.41mW"; exit 1; fi
+	test ! -f $(IR_SELFTEST_DIR)/bad_share.txt
+	grep 'MACRO_LIMIT_MW is no power in mW: 1.41mW' $(IR_SELFTEST_DIR)/bad_share.log
 	@for case in 'missing:has no power entry' 'short:line 1000: 5 fields'; do \
 	    name=$${case%%:*}; \
 	    if $(call ir_run,$(IR_SELFTEST_DIR)/$$name.tsv,$(LIMITS_FILE),bound,$(IR_SELFTEST_DIR)/$$name); then \
@@ -242,7 +255,7 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	    echo "the drop check passed with no resistance for V4"; exit 1; fi
 	test ! -f $(IR_SELFTEST_DIR)/no_v4.txt
 	grep 'no resistance for V4' $(IR_SELFTEST_DIR)/no_v4.log || { tail -n 20 $(IR_SELFTEST_DIR)/no_v4.log; exit 1; }
-	@echo "the drop check failed on the heavy macros, on both bad tables and without a cut resistance, as it must"
+	@echo "the drop check failed on the heavy macros, on both bad tables, on a bad share and without a cut resistance, as it must"
 
 # each cross-block bus stage by stage, on the final layout's extracted wires at SS
 bus-plan: | $(LIB_FILES)

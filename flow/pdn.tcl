@@ -26,15 +26,23 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # macros: M5 straps across each bank reach its M4 supply pins, and M6 and M7 straps of their own carry them up to
-# the M8 mesh, since the core grid's M6 and M7 straps stop at the halo
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing $m6_spacing -pitch $macro_m6_pitch -offset $macro_m6_offset
-add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $m7_spacing -pitch $macro_m7_pitch -offset $macro_m7_offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid sram -layers {M7 M8}
+# the M8 mesh, since the core grid's M6 and M7 straps stop at the halo. The east bank of a pair abuts the west one,
+# whose halo removes every strap of the east bank's grid within the halo's width of their common edge, so the east
+# banks' M5 and M7 straps start past that halo
+set macro_grids [list \
+    sram_west R0 $m5_offset $macro_m7_offset \
+    sram_east MY $macro_east_m5_offset $macro_east_m7_offset]
+foreach {grid orientation m5_start m7_start} $macro_grids {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $macro_master -orient $orientation \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_start
+    add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing $m6_spacing -pitch $macro_m6_pitch -offset $macro_m6_offset
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $m7_spacing -pitch $macro_m7_pitch -offset $m7_start
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 

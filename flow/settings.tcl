@@ -64,6 +64,10 @@ set macro_m6_pitch 5.400
 set macro_m6_offset 1.350
 set macro_m7_pitch 4.180
 set macro_m7_offset 1.000
+# the east bank's straps start past the west bank's 2 um halo, at 2.4 and 7.8 um (M5) and 2.4 and 6.58 um (M7) from its
+# west edge
+set macro_east_m5_offset 2.400
+set macro_east_m7_offset 2.400
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 set m8_resistance 8.4e-3

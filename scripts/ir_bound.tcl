@@ -146,6 +146,15 @@ foreach key [list power.macro_mw.$macro_master limits.ir_drop_pct] {
     }
 }
 set limit_power [expr {[dict get $limits power.macro_mw.$macro_master] * 1e-3}]
+set limit_source "the limits"
+
+# MACRO_LIMIT_MW replaces the limits' share, such as the share scaled to a faster clock than the limits'
+if {[info exists ::env(MACRO_LIMIT_MW)] && $::env(MACRO_LIMIT_MW) ne ""} {
+    set share $::env(MACRO_LIMIT_MW)
+    if {![string is double -strict $share] || !($share > 0.0)} { error "MACRO_LIMIT_MW is no power in mW: $share" }
+    set limit_power [expr {$share * 1e-3}]
+    set limit_source MACRO_LIMIT_MW
+}
 set drop_limit_pct [dict get $limits limits.ir_drop_pct]
 
 # power of each instance from the sign-off run's table, in watts
@@ -262,7 +271,8 @@ if {$macro_power eq "bound"} {
 } else {
     set macro_text [format "%.2f mW as in the table" [expr {$macro_other_power * 1e3}]]
 }
-puts [format "power: standard cells %.2f mW, %d macros %s, %.2f mW from the limits, total %.2f mW" \
+puts [format "macro share: %.3f mW a macro from %s" [expr {$limit_power * 1e3}] $limit_source]
+puts [format "power: standard cells %.2f mW, %d macros %s, %.2f mW from the macro share, total %.2f mW" \
     [expr {$cell_power * 1e3}] $macros $macro_text [expr {$macro_limit_power * 1e3}] [expr {$total_power * 1e3}]]
 if {$macro_power eq "bound"} {
     puts [format "macro internal power of the table, replaced by the clock pins: %.2f mW" [expr {$macro_replaced_power * 1e3}]]

@@ -29,6 +29,6 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 [power]
-workload = "test=stress"
+workload = "test=stress,period_ns=1.000"
 from_ns = "stress_start_ns"
 to_ns = "stress_end_ns"
