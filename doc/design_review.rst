@@ -404,3 +404,46 @@ The change itself was read against its layout once it was signed off (r29). Four
      - the patched bench requires pairs to form again after a reset, but not after a packet that writes 0, so a block that kept splitting until a reset would pass
      - none; the specification binds no micro-op to pair
      - doc/verification.rst (Single-issue setting)
+
+Release 1.5: a 1.0 GHz grade
+----------------------------
+
+The plan of release 1.5 (architecture, Release 1.5: a 1.0 GHz grade) was read against release 1.4's layouts (r23 and
+r29) before the trial, and five findings were made. Of release 1.4's items, R14-2 and R14-3 are closed, since
+``u_cracker.issue_single`` is a design register under its RTL name in release 1.5, and R13-6 is fixed in the main
+RTL. R14-1 belonged to the metal-only change of release 1.4 and does not apply to a new layout; R14-4 stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-20
+     - serious
+     - at 1.000 ns the report stage from the east input registers to its station reads 103.0 - 176 = -73.0 ps and the completion stage -35.1 ps from r23's slack, with little of it in the wire; no station can be added, since the locked bench fails a report that is not exactly 2 edges after its completion
+     - the fix by RTL was not needed: synthesis at 1.000 ns builds those cones for the period, and the stages meet it as they stand. The bus plan runs at 1.000 ns (the SDC's period); no repeater is placed by script, which stays open
+     - r32: the report stage to its station +64.8 ps and the completion stage +94.9 ps in ``make bus-plan`` (19 of 19); the sign-off's slack check at 1.000 ns; runs/r32-trial-1ghz.rst
+   * - DR-21
+     - serious
+     - the failing end of the +102.0 ps path is the enable of ``issue.stage_upper_gate``, a gate clocked about 140 ps before the registers behind it; a placed trial on an ideal clock credits those 140 ps and fails only after the tree is built
+     - timing before the tree sets each gate's clock pin ahead of the edge by its lead, read from r23's routed tree (flow/gate_latency.tcl, flow/gate_leads.csv, ``make trial-timing``); the RTL fixes were not needed
+     - r32: at placement with the leads 4 gate enables fail by up to 3.7 ps, against +31.3 ps on the ideal clock; after the tree and repair ``make gate-enables`` reads +97.8 ps at SS; runs/r32-trial-1ghz.rst
+   * - DR-22
+     - serious
+     - at 1 GHz the bound draws about 224 mA per rail, so the same top grid drops 5.6 mV (VSS) and 6.0 mV (VDD) and the block's 19.0 and 18.6 mV leave 3.5% on VSS; the frozen check leaves supply pins out, so a moved M9 strap would pass
+     - the east bank of each macro pair had lost its first M5 and M7 straps to the west bank's halo; one macro grid for each orientation gives both banks their straps (flow/pdn.tcl). The M9 straps keep release 1.4's places, held by ``make straps-check``
+     - ``make ir-bound`` (and with ``MACRO_LIMIT_MW=1.41``), ``make stress-power``, ``make straps-check`` and its self-test; runs/r33-release-1-5.rst
+   * - DR-23
+     - minor
+     - the locked bench falls back to 1.176 ns, so the power check would compare the workload's clock with the wrong period and the macros would toggle at 850 MHz
+     - every bench run in design.json and the stress configuration has ``+period_ns=1.000``; make's own runs take the period from design.json
+     - the sign-off's ``power`` check (the workload at the SDC's period, within 1%), ``make stress-power``
+   * - DR-24
+     - minor
+     - a cut of die area and pins has no rows, so its core is read as the die and the ``outline`` item fails on a correct layout
+     - outline/release_1_4.def, cut by scripts/outline_cut.py from release 1.4's final DEF, holds the die area, the rows, the 20 macros (the check reads the start as a netlist, which needs a cell) and every pin
+     - the sign-off's ``frozen`` check (ports, pins, pin order, outline) against the cut, which also passed on release 1.4's own final DEF; ``make handoff-outline`` compares the LEF with the cut

@@ -96,4 +96,7 @@ What the trial decided
 * What remains for release 1.5 is the supply (design review DR-22): the grid below M9 over the macro rows, and the
   whole sign-off.
 
-Not run here: the whole sign-off (power, drop, DRC, LVS, equivalence, gate-level simulation) of this layout.
+A whole sign-off of this layout (``signoff run signoff/pungwe_seq.toml``, without ``--record``) then passed 29
+checks and failed only ``record``, whose rows of release 1.4 knew neither the single-mode figures nor the new period,
+power (53.66 mW) and wire (682.2 mm). Its drop at the workload was 8.4 mV (1.20%). The run's figures are not
+recorded; r33 is the recorded run.

@@ -1,4 +1,4 @@
-include = "signoff/pungwe_seq.toml"
+include = "signoff/pungwe_seq_common.toml"
 name = "pungwe_seq"
 
 # the base layout of a metal-only ECO, given with -D base=FOLDER
