@@ -129,7 +129,8 @@ net     count width (um)   pitch (um)   x of the straps (um)                 y (
                                         265.16 to 266.76
 ======= ===== ============ ============ ==================================== ======================
 
-The grid below them is set in flow/settings.tcl and has not changed since release 1.0:
+The grid below them is set in flow/settings.tcl and flow/pdn.tcl. Its layers and pitches are those of release 1.0;
+since release 1.5 the east bank of each macro pair has its own M5 and M7 straps (`Release 1.5 at 1.0 GHz`_):
 
 =========== ============ ============ =====================================================
 layer       width (um)   pitch (um)   role
@@ -294,8 +295,38 @@ every port                     ``shift``  0 to 2000  as above  ``BUFx4_ASAP7_75t
 ============================== ========== ========== ========= =========================
 
 The delay is the outside share of the cycle, minimum to maximum, for inputs and outputs alike. The ``in_`` budget
-covers the report outputs. The period is 1,176 ps in ``func`` and 10 ns in ``shift``, with 35 ps of setup and 8 ps of
+covers the report outputs. The period is 1,000 ps in ``func`` since release 1.5 (1,176 ps before) and 10 ns in ``shift``, with 35 ps of setup and 8 ps of
 hold uncertainty in both (signoff/pungwe_seq.limits.toml, constraints/).
+
+Release 1.5 at 1.0 GHz
+----------------------
+
+Release 1.5 (r33) runs the same function in the same outline, pins and M9 straps at 1.000 ns. For the SoC:
+
+* Clock: ``clk`` at 1,000 ps in ``func``; mean insertion at the registers 228.2, 168.0 and 135.1 ps at SS, TT and FF
+  (``make clock-report``), register skew 30.8, 24.7 and 22.6 ps, the port registers within 16.0 ps and the SRAM clock
+  pins within 12.4 ps of the mean at SS.
+* Port timing: the budgets are unchanged (470 ps west, 420 ps east, from the mean clock arrival), so each port keeps
+  176 ps less of the cycle: 495 ps west and 545 ps east after the setup uncertainty (doc/plan.rst, Timing budgets).
+  The sign-off judged them at 1.000 ns (setup +51.6 ps and hold +3.6 ps at worst inside and at the ports). The
+  hand-off Liberty views of r33 give ``minimum_period`` 963.3, 759.3 and 666.1 ps at SS, TT and FF, each written in a
+  session of its own corner; the port arcs of the table above are r23's and were not read again.
+* Power: 53.67 mW at the workload (clock tree 5.74 mW, leakage 2.68 mW, macros 35.56 mW), against 49.67 mW at
+  850 MHz. At the bound (every macro port clocked in every cycle, 5.38 mW a macro on its clock pins, the limits'
+  1.2 mW a macro) the block takes 152.34 mW, 217.6 mA on each rail; with the macro share scaled to the clock
+  (1.41 mW) 156.54 mW, 223.6 mA.
+* Supply: the block's own drop at the bound is 11.14 mV on ``VDD`` and 10.80 mV on ``VSS`` (``make ir-bound``), and
+  11.49 and 11.14 mV with 1.41 mW a macro. A top grid that dropped 5.12 mV (``VDD``) and 4.76 mV (``VSS``) at
+  190.8 mA, the share that release 1.4 left it, drops about 6.0 and 5.6 mV at 223.6 mA, and the sum stays within the
+  21 mV limit with 3.5 mV (``VDD``) and 4.3 mV (``VSS``) to spare. The share left for the top is unchanged or larger:
+  21 − 11.49 = 9.51 mV on ``VDD`` and 21 − 11.14 = 9.86 mV on ``VSS`` at 223.6 mA. At the workload the drop is
+  7.91 mV (``VDD``) and 8.43 mV (``VSS``); at the stress run (139.0 mW) 10.9 and 10.6 mV.
+* Grid: the two banks of a macro pair abut, and the grid tool removed the east (mirrored) bank's first M5 and M7
+  straps, which fell in the west bank's halo. Release 1.5 builds a macro grid for each orientation and starts the
+  east banks' M5 and M7 straps 2.4 um inside their west edge, so that every bank has two M5 and two M7 straps of each
+  net and full M6 straps (runs/r33-release-1-5.rst). Nothing above M7 changed.
+
+The sections above give release 1.4's figures where they name r23 or r29.
 
 Spare cells
 -----------
@@ -715,7 +746,8 @@ Every arc is referred to the ``clk`` pin and so contains the insertion delay. An
 ``clk``. An output has two clock-to-output arcs. The one with ``sdf_cond`` set to ``1'b1`` holds the earliest times,
 and the other the latest. ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``, a ``min_pulse_width``
 and a ``minimum_period``, which is the period less the worst setup slack inside the block in that session. The table
-gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r23).
+gives the worst arc of each port group, at ideal transitions and at the budget's load of `Clock`_ (views of r23, at
+1.176 ns; release 1.5's ``minimum_period`` is in `Release 1.5 at 1.0 GHz`_).
 
 ===================================== ================== ========= ========= =========
 ports                                 arc                SS (ps)   TT (ps)   FF (ps)

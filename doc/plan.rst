@@ -344,6 +344,10 @@ M7          0.544        21.6         sparse straps (5.5% of the M7 tracks); 4.1
 M8, M9      1.6          10.8         mesh; the M9 straps are the block's supply pins
 =========== ============ ============ ==========================================================
 
+The two banks of a macro pair abut, so each orientation has a macro grid of its own, and the east (mirrored) banks'
+M5 and M7 straps start 2.4 um inside their west edge, past the west bank's 2 um halo, which would otherwise remove
+them; every bank then has two M5 and two M7 straps of each net (release 1.5, runs/r33-release-1-5.rst).
+
 No cell is more than 2.7 um of rail from an M5 strap. Every via joins two adjacent layers where their straps cross.
 A stack from M5 straight to the M8 mesh would leave M6 and M7 shapes as tall as the 1.6 um M8 strap, over the kit's
 0.64 um limit, so the M6 and M7 straps carry the current up instead. Via arrays between M6 and M7 use a cut pitch
@@ -353,7 +357,7 @@ takes its Liberty power at that activity plus the 1.2 mW that the limits add for
 
 With the SRAM clocks gated, the macro power follows the traffic, and the workload no longer bounds it. The macro's
 Liberty puts its energy on the clock pins alone, 1.345 pJ for each edge, so a port clocked in every cycle draws
-2.29 mW at 850 MHz. The workload is mostly outer products, which never read the scoreboard banks, while a stream of
+2.29 mW at 850 MHz and 2.69 mW at 1.0 GHz. The workload is mostly outer products, which never read the scoreboard banks, while a stream of
 slice operations in one orientation clocks eight banks in every cycle. The bound for the supply is therefore the
 block with every macro port clocked in every cycle, which release 1.0 was: 138.2 mW and a static drop of 2.36%
 (run r09). The block's own figure and the current handed to the top are given against that bound in
