@@ -41,6 +41,7 @@ r30 `r29-release-1-4`_        SIGNOFF PASS   +68.9      0        +5.8 (FF)  0   
 r31 `r29-release-1-4`_        release        +68.9      0        +5.8 (FF)  0        0   10,290
 r32 `r32-trial-1ghz`_         sign-off, 29   +54.3      0        +3.3 (FF)  0        0   10,301
 r33 `r33-release-1-5`_        SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
+r34 `r34-eco-trial-1-5`_      ECO, PASS      +51.6      0        +3.6 (FF)  0        0   10,300
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -65,3 +66,4 @@ r33 `r33-release-1-5`_        SIGNOFF PASS   +51.6      0        +3.6 (FF)  0   
 .. _r29-release-1-4: r29-release-1-4.rst
 .. _r32-trial-1ghz: r32-trial-1ghz.rst
 .. _r33-release-1-5: r33-release-1-5.rst
+.. _r34-eco-trial-1-5: r34-eco-trial-1-5.rst
