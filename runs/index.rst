@@ -42,6 +42,8 @@ r31 `r29-release-1-4`_        release        +68.9      0        +5.8 (FF)  0   
 r32 `r32-trial-1ghz`_         sign-off, 29   +54.3      0        +3.3 (FF)  0        0   10,301
 r33 `r33-release-1-5`_        SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
 r34 `r34-eco-trial-1-5`_      ECO, PASS      +51.6      0        +3.6 (FF)  0        0   10,300
+r35 `r33-release-1-5`_        SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
+r36 `r33-release-1-5`_        release        +51.6      0        +3.6 (FF)  0        0   10,300
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst

@@ -120,3 +120,19 @@ line and branch coverage                   100%                       100%
 ========================================== ========================== ==========================
 
 Release 1.4's leakage was not read out of its record; the sign-off's utilization figure was not recorded for it.
+
+Release runs
+------------
+
+r35 ran in a fresh clone of ``97befb9`` beside the project's shared folder, with an empty build folder: ``make final
+layout-picture handoff`` (4 min 24 s: synthesis, the layout, the picture and the hand-off views), then ``make
+signoff`` (35 min), which found them built and ran the whole sign-off and the project's own checks. ``SIGNOFF PASS
+pungwe_seq: 30 passed``, the record check among them (21 of 21 against r33's rows), and every own check passed
+(floorplan, spare check, scan shift, reset check in four states, clock report, gate enables, SLVT share, bus plan,
+scan-enable report, hand-off views, the LEF against release 1.4's outline and pins, the M9 straps). The final DEF is
+r33's byte for byte (sha256 ``354f8eb2``).
+
+r36 ran ``signoff run signoff/pungwe_seq.toml --release`` on the same checkout, into an output folder of its own, in
+37 min: ``SIGNOFF PASS pungwe_seq: 30 passed``, with ``release`` true in its report and nothing open.
+
+CI (``.ci/run``, 12 steps) passed 12 of 12 in a fresh clone of ``97befb9`` with an empty home folder, in 24 min.
