@@ -259,8 +259,18 @@ showed two weaknesses of the locked bench, which stay as they are:
 * The memory run holds four loads' completions for ever (``free_meets_allocation``), and the later sections restart
   sequence tags at 1, so a correct block that runs memory traffic faster than the RTL reuses a held tag and never
   goes idle. The RTL ends about 30 tags short of its held ones.
-* The check that a section took at least one bound micro-op depends on timing: the RTL fails it in the random run of
-  seeds 6 and 48, which the sign-off does not run, and the stand-in passes seed 3 with one bound micro-op taken.
+* The check that a section took at least one bound micro-op depends on the bench's own draw. A micro-op stays bound
+  only until a later write of 0 is accepted or ``rst_n`` is sampled low, and at seeds that are multiples of 3 the
+  random run holds ``uop_ready`` low for up to 200 edges at a time and resets the block at random. The RTL fails the
+  check at seed 48 in the simulator of the project's runs and at seeds 6 and 48 in the two-state build of
+  ``make bench-selftest``, which draws different stimulus from the same seed (seed 6 passes in the simulator with one
+  bound micro-op taken). The sign-off runs neither seed. The traces of the three failing runs were read: each section
+  offered bound micro-ops, and every one lost its binding before the bench took it. Each was presented alone on lane
+  0 while ``uop_ready`` stayed low, released within the 6-edge ingress latency, or still queued behind older
+  micro-ops that were not bound. The RTL never held back a bound micro-op at the front of the east port with
+  ``uop_ready`` high, so the failures are a weakness of the bench and not a fault of the RTL. Not settled: whether a
+  block with fewer hazard waits could have reached a bound micro-op in the second or third bound group of seed 48 in
+  the simulator (edges 4500 to 5126). The bench and the RTL are unchanged.
 
 Figures
 -------
