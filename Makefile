@@ -1,4 +1,21 @@
+# the layout: release 1.5's outline (release), or the compact derivative of release 1.6 (compact), laid out from
+# release 1.5's synthesized netlist in a build folder of its own and judged by configurations of its own
+LAYOUT ?= release
+export LAYOUT
+RELEASE_CUT = outline/release_1_4.def
+ifeq ($(LAYOUT),release)
 BUILD ?= build
+SYNTH_BUILD ?= $(BUILD)
+CONFIG = pungwe_seq
+OUTLINE_CUT = $(RELEASE_CUT)
+else ifeq ($(LAYOUT),compact)
+BUILD ?= build/compact
+SYNTH_BUILD ?= build
+CONFIG = pungwe_seq_compact
+OUTLINE_CUT = outline/compact.def
+else
+$(error LAYOUT is release or compact, not $(LAYOUT))
+endif
 DESIGN_JSON ?= design.json
 # the bench's clock, taken from the design description: the bench falls back to 1.176 ns without it
 BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
@@ -12,7 +29,7 @@ FUNC_SDC = constraints/pungwe_seq_func.sdc
 SHIFT_SDC = constraints/pungwe_seq_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/pungwe_seq_common.sdc
 
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(SYNTH_BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 REPORT_DIR = $(BUILD)/reports
 LOG_DIR = $(BUILD)/logs
@@ -50,8 +67,8 @@ all: place picture check-floorplan final layout-picture handoff
 # so a fresh checkout over an old build folder redoes only what really changed
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$$$new; \
+	if cmp -s $$$$new $@; then rm $$$$new; else mv $$$$new $@; fi
 endef
 
 # libraries, unpacked for every tool
@@ -66,10 +83,12 @@ $(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib
 # synthesis
 synth: $(NETLIST)
 
-$(STAMP_DIR)/synth.sum: FORCE
+SYNTH_STAMP = $(SYNTH_BUILD)/stamps/synth.sum
+
+$(SYNTH_STAMP): FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) ORDER_DEPTH=$(ORDER_DEPTH) $(DONT_USE_CELLS))
 
-$(NETLIST): $(STAMP_DIR)/synth.sum | $(LIB_FILES)
+$(NETLIST): $(SYNTH_STAMP) | $(LIB_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) $(TOP) $(ORDER_DEPTH) $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) $(LIB_FILES) -- $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -190,7 +209,7 @@ vt-share: | $(LIB_FILES)
 # It runs in OpenROAD on the DEF, as the sign-off's drop check does. The router's own grid analysis gives each supply
 # stripe of a macro an even share of its current and reports the worst stripe, which read the macros of the r20
 # workload 1.65 (VDD) and 1.98 (VSS) times as high
-INSTANCE_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+INSTANCE_POWER ?= $(BUILD)/signoff/$(CONFIG)/power/instances.tsv
 LIMITS_FILE = signoff/$(TOP).limits.toml
 MACRO_POWER ?= bound
 MACRO_LIMIT_MW ?=
@@ -394,16 +413,16 @@ own-checks: $(OWN_CHECKS)
 
 signoff: $(FINAL).def $(FINAL).gds $(LAYOUT_PNG)
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(CONFIG).toml --out $(BUILD)/signoff/$(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 slack: $(FINAL).def
-	$(SIGNOFF) run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff/slack -j $(THREADS)
+	$(SIGNOFF) run signoff/$(CONFIG).toml --only slack,electrical,clocks --out $(BUILD)/signoff/slack -j $(THREADS)
 
 # checks
 early: $(PLACED).def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED).def --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
+	$(SIGNOFF) run signoff/$(CONFIG).toml --early $(PLACED).def --out $(BUILD)/signoff/$(CONFIG).early -j $(THREADS)
 
 FLOORPLAN_DB ?= $(PLACED).odb
 
@@ -770,7 +789,7 @@ eco-checks:
 ECO_SYNTH ?= $(SYNTH_DIR)
 
 eco-signoff:
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -D synth=$(ECO_SYNTH) \
+	$(SIGNOFF) run signoff/$(CONFIG)_eco.toml -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -D synth=$(ECO_SYNTH) \
 	    --out $(ECO_OUT)/signoff -j $(THREADS)
 
 # trial: live gates near spare groups, one in each part of the core, on paths with this much slack at least, each
@@ -804,11 +823,11 @@ eco-slack: $(FAST_LIB_FILES) | $(LIB_FILES)
 # the sign-off's power and drop checks on the stress bench, which keeps the scoreboard banks of both orientations
 # and the queue banks busy, and the macro ports that its activity clocks in each cycle
 .PHONY: stress-power stress-bench-selftest
-STRESS_DIR = $(BUILD)/signoff/$(TOP)_stress
+STRESS_DIR = $(BUILD)/signoff/$(CONFIG)_stress
 
 stress-power:
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP)_stress.toml --only bench,power,ir --out $(STRESS_DIR) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(CONFIG)_stress.toml --only bench,power,ir --out $(STRESS_DIR) -j $(THREADS) || status=1; \
 	tclsh scripts/macro_ports.tcl $(STRESS_DIR)/activity/activity.tcl || status=1; \
 	exit $$status
 
@@ -873,27 +892,74 @@ setting-mutants:
 # build/single/eco/final.def. The sign-off's frozen check reads the cut; straps-check holds the layout's M9 supply
 # straps to it, and its self-test moves one strap, which must fail
 .PHONY: outline-cut straps-check straps-check-selftest
-OUTLINE_CUT = outline/release_1_4.def
 STRAPS_SELFTEST_DIR = $(BUILD)/selftest/straps
 
 outline-cut:
 	test -n "$(RELEASE_DEF)" || { echo "RELEASE_DEF names no final DEF of release 1.4"; exit 1; }
 	sha256sum $(RELEASE_DEF) | grep -q '^208b60f1' || { echo "$(RELEASE_DEF) is not release 1.4's final DEF"; exit 1; }
 	python3 scripts/outline_cut.py cut --def $(RELEASE_DEF) --release "release 1.4 (r29)" --macro fakeregfile_64x64 \
-	    --output $(OUTLINE_CUT)
+	    --output $(RELEASE_CUT)
+
+# the compact layout's intended outline, pins and M9 straps, written from release 1.5's cut with the zone cuts of
+# flow/settings.tcl
+.PHONY: compact-cut
+compact-cut:
+	python3 scripts/outline_cut.py narrow --cut $(RELEASE_CUT) --west 304 --east 448 \
+	    --release "release 1.5's outline, pins and straps" --output outline/compact.def
 
 straps-check: $(FINAL).def
 	python3 scripts/outline_cut.py straps --cut $(OUTLINE_CUT) --def $(FINAL).def
 
 straps-check-selftest: $(FINAL).def
 	rm -rf $(STRAPS_SELFTEST_DIR) && mkdir -p $(STRAPS_SELFTEST_DIR)
-	sed '0,/ M9 1600 + SHAPE STRIPE ( 265960 2151 ) ( 265960 108549 )/s// M9 1600 + SHAPE STRIPE ( 264880 2151 ) ( 264880 108549 )/' \
+	perl -pe 'if (!$$moved && s/( M9 1600 \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)/$$1.($$2 - 1080).$$3.($$4 - 1080)/e) { $$moved = 1 }' \
 	    $(FINAL).def > $(STRAPS_SELFTEST_DIR)/moved.def
 	test $$(diff $(FINAL).def $(STRAPS_SELFTEST_DIR)/moved.def | grep -c '^>') = 1
 	if python3 scripts/outline_cut.py straps --cut $(OUTLINE_CUT) --def $(STRAPS_SELFTEST_DIR)/moved.def \
 	    > $(STRAPS_SELFTEST_DIR)/straps.txt 2>&1; then echo "the strap check passed a moved M9 strap"; exit 1; fi
 	grep '^FAIL' $(STRAPS_SELFTEST_DIR)/straps.txt
 	@echo "the strap check failed on a moved M9 strap, as it must"
+
+# cell area over row area in the zone west of the macros, the macro band and the zone east of them
+.PHONY: zone-utilization
+ZONE_DEF ?= $(FINAL).def
+
+zone-utilization:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/zone_utilization.py --def $(ZONE_DEF) --macro fakeregfile_64x64 --csv $(REPORT_DIR)/zones.csv \
+	    $(CELL_LEFS) $(MACRO_LEFS)
+
+# each own check that is bound to an outline, on this layout against the other layout's outline, placement or power
+# table, where it must fail: the floorplan check with this layout's outline on the other's placed database, the
+# strap and hand-off outline checks against the other's cut, the spare check against the other's placement, and the
+# drop at the bound with the other's power table. Both layouts must be built, signed off and handed off first
+.PHONY: cross-layout
+OTHER_BUILD = $(if $(filter compact,$(LAYOUT)),build,build/compact)
+OTHER_CONFIG = $(if $(filter compact,$(LAYOUT)),pungwe_seq,pungwe_seq_compact)
+OTHER_CUT = $(if $(filter compact,$(LAYOUT)),$(RELEASE_CUT),outline/compact.def)
+CROSS_DIR = $(BUILD)/selftest/cross
+
+cross-layout: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
+	rm -rf $(CROSS_DIR) && mkdir -p $(CROSS_DIR)
+	test -f $(OTHER_BUILD)/flow/3_4_detail.odb && test -f $(OTHER_BUILD)/flow/3_4_detail.def
+	test -f $(OTHER_BUILD)/signoff/$(OTHER_CONFIG)/power/instances.tsv && test -f $(HANDOFF_DIR)/$(TOP).lef
+	@if INPUT_DB=$(OTHER_BUILD)/flow/3_4_detail.odb $(PNR) scripts/check_floorplan.tcl > $(CROSS_DIR)/floorplan.log 2>&1; then \
+	    echo "the floorplan check passed the $(LAYOUT) outline on $(OTHER_BUILD)"; exit 1; fi
+	grep '^FAIL outline' $(CROSS_DIR)/floorplan.log
+	@if python3 scripts/outline_cut.py straps --cut $(OTHER_CUT) --def $(FINAL).def > $(CROSS_DIR)/straps.log 2>&1; then \
+	    echo "the strap check passed $(FINAL).def against $(OTHER_CUT)"; exit 1; fi
+	tail -n 1 $(CROSS_DIR)/straps.log | grep '^outline_cut: FAIL [1-9][0-9]* M9 supply straps differ'
+	@if python3 scripts/lef_outline.py --macro $(TOP) --cut $(OTHER_CUT) --lef $(HANDOFF_DIR)/$(TOP).lef > $(CROSS_DIR)/lef.log 2>&1; then \
+	    echo "the hand-off outline check passed against $(OTHER_CUT)"; exit 1; fi
+	grep -m 3 '^FAIL' $(CROSS_DIR)/lef.log
+	@if python3 scripts/spare_check.py --settings flow/settings.tcl --reference $(OTHER_BUILD)/flow/3_4_detail.def \
+	    --def $(FINAL).def $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(CROSS_DIR)/spares.log 2>&1; then echo "the spare check passed against $(OTHER_BUILD)"; exit 1; fi
+	grep -m 3 '^FAIL' $(CROSS_DIR)/spares.log
+	@if $(call ir_run,$(OTHER_BUILD)/signoff/$(OTHER_CONFIG)/power/instances.tsv,$(LIMITS_FILE),bound,$(CROSS_DIR)/ir); then \
+	    echo "the drop check passed with the power table of $(OTHER_BUILD)"; exit 1; fi
+	grep -m 1 'has no power entry' $(CROSS_DIR)/ir.log
+	@echo "every outline-bound check failed on the other layout's outline, as it must"
 
 # setup at SS on the placed database, with the clock gates at their estimated early latency (flow/gate_latency.tcl),
 # every failing endpoint grouped by class (scripts/timing_classes.py); TRIAL_DB names another placed database, and

@@ -36,6 +36,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_halo_x 5.0
 set row_halo_y $macro_halo
+# the shortest row that still gets taps
+set row_min_length 14.0
 
 # power grid
 set rail_width 0.018
@@ -229,3 +231,29 @@ set starting_utilization 46.0
 set port_register_window 30.0
 set clock_slew_limit 60.0
 set slvt_limit_pct 35.0
+
+# layout: release 1.5's outline, or the compact derivative (LAYOUT=compact) of the same netlist, 752 sites narrower at
+# the same height. The macro pairs and channels keep their size, so the cut falls on the west and east zones. They
+# give 304 and 448 sites, which leaves both at one density with the cells that r33 placed in them (51.1% and 51.3%
+# of their rows). The placer's density follows the padded cell area over the free rows, which is 0.687 here against
+# 0.543 in release 1.5's outline, and 0.72 leaves the placer 5% to spread into
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "release"}]
+if {$layout eq "compact"} {
+    set west_cut_sites 304
+    set east_cut_sites 448
+    set core_sites [expr {$core_sites - $west_cut_sites - $east_cut_sites}]
+    set core_width [expr {$core_sites * $site_width}]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set issue_x [expr {$issue_x - $west_cut_sites * $site_width}]
+    set place_density 0.72
+    # copies of a gate stand at the middle of their registers, and in rows 60% full the copies of neighbouring gates
+    # piled up to 15 in 25 um2, where global routing overflowed on M2. Squares of 60 um give fewer copies
+    set clone_span 60.0
+    # global routing left one gcell edge a track over, with free tracks, at a bank's pin edge where only M5 and M7
+    # run vertically under the macro grid's M7 straps, and in the issue logic beside an M5 strap. Less of the
+    # vertical layers is held back
+    set groute_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.0 M7 0.0}
+    set frozen_die_width 229.446
+} elseif {$layout ne "release"} {
+    error "unknown layout $layout"
+}

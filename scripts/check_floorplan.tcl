@@ -97,6 +97,16 @@ foreach row [list $north $south] {
 }
 verdict macro_channels [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "back-to-back pairs, channels of $macro_channel um or more"}]
 
+# rows beside the macro rows long enough for taps
+set short {}
+set shortest 1e18
+foreach row [$block getRows] {
+    set length [um [[$row getBBox] dx]]
+    set shortest [expr {min($shortest, $length)}]
+    if {$length < $row_min_length - 0.001} { lappend short "[$row getName] [format %.3f $length] um" }
+}
+verdict row_length [expr {[llength $short] == 0}] [expr {[llength $short] ? "[llength $short] rows under $row_min_length um: [lrange $short 0 4]" : [format "shortest row %.3f um, at least %.1f um" $shortest $row_min_length]}]
+
 # keep-outs: no cell within the halo of a macro, and nothing overlaps
 set intruders {}
 foreach inst $macros {
