@@ -58,6 +58,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: cts route gds final layout-picture signoff slack clock-report clock-spread vt-share bus-plan bus-plan-selftest
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest own-checks handoff handoff-check handoff-selftest
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
+.PHONY: handoff-open test-top test-top-selftest
 .PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest spare-check spare-check-selftest port-hold
 .DELETE_ON_ERROR:
 
@@ -407,7 +408,7 @@ bench-selftest:
 # sign-off: the whole run, and the timing groups alone between layouts. Both read the files that the
 # configuration names under build/, so they judge the default build folder
 # the sign-off command, then the project's own checks of what it does not measure; both always run
-OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check handoff-outline straps-check
+OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enables vt-share bus-plan scan-enable-report handoff-check handoff-outline straps-check test-top
 
 own-checks: $(OWN_CHECKS)
 
@@ -604,7 +605,7 @@ signoff: $(HANDOFF_VIEWS)
 VIEW_SDC_DIR = $(BUILD)/view_sdc
 VIEW_SDC = $(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC))
 
-handoff: $(HANDOFF_VIEWS) handoff-check handoff-outline
+handoff: $(HANDOFF_VIEWS) handoff-check handoff-outline test-top
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(@D)
@@ -621,10 +622,65 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL).odb flow/handoff_
 	    || { tail -20 $(LOG_DIR)/handoff_sdc_$*.log; exit 1; }
 	! grep -n '^ *source ' $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FINAL).odb flow/abstract.tcl flow/settings.tcl
+# the abstract as written closes every layer in use over the whole block; the hand-off copy opens M8 and M9 again
+# outside the block's own straps, so that a top grid can reach the M9 supply pins
+ABSTRACT_DIR = $(BUILD)/abstract
+CLOSED_LEF = $(ABSTRACT_DIR)/$(TOP)_closed.lef
+ABSTRACT_OPEN = python3 scripts/abstract_open.py
+
+$(CLOSED_LEF): $(FINAL).odb flow/abstract.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	INPUT_DB=$(FINAL).odb OUTPUT_LEF=$@ $(PNR) flow/abstract.tcl > $(LOG_DIR)/handoff_lef.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/handoff_lef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef: $(CLOSED_LEF) $(FINAL).def scripts/abstract_open.py
+	@mkdir -p $(@D) $(REPORT_DIR)
+	$(ABSTRACT_OPEN) --lef $(CLOSED_LEF) --def $(FINAL).def --output $@ > $(REPORT_DIR)/abstract_open.txt \
+	    || { cat $(REPORT_DIR)/abstract_open.txt; rm -f $@; exit 1; }
+	grep -c '^PASS' $(REPORT_DIR)/abstract_open.txt
+	tail -n 1 $(REPORT_DIR)/abstract_open.txt | grep -x '0 failed'
+
+handoff-open: $(HANDOFF_DIR)/$(TOP).lef
+
+# a top of the block alone with an M8/M9 grid over it, judged by the router's grid check and by the block's pins
+# that the grid reaches
+TEST_TOP_DIR = $(BUILD)/test_top
+TEST_TOP = ABSTRACT_LEF=$(HANDOFF_DIR)/$(TOP).lef $(PNR) flow/test_top.tcl
+
+test-top: $(HANDOFF_DIR)/$(TOP).lef flow/test_top.tcl flow/settings.tcl
+	rm -rf $(TEST_TOP_DIR) && mkdir -p $(TEST_TOP_DIR)
+	OUTPUT_DIR=$(TEST_TOP_DIR) $(TEST_TOP) > $(TEST_TOP_DIR)/test_top.log 2>&1 \
+	    || { grep -e '^PASS' -e '^FAIL' $(TEST_TOP_DIR)/test_top.log; tail -20 $(TEST_TOP_DIR)/test_top.log; exit 1; }
+	grep -e '^PASS' -e '^TEST TOP' $(TEST_TOP_DIR)/test_top.log
+
+# the top's grid half a strap pitch off the block's pins, a stray top strap laid over a block strap, the closed
+# abstract, and an abstract whose VDD pin no longer sits on the block's vias
+TEST_TOP_SELFTEST_DIR = $(BUILD)/selftest/test_top
+
+test-top-selftest: $(HANDOFF_DIR)/$(TOP).lef $(CLOSED_LEF) flow/test_top.tcl flow/settings.tcl scripts/abstract_open.py
+	rm -rf $(TEST_TOP_SELFTEST_DIR) && mkdir -p $(TEST_TOP_SELFTEST_DIR)/flow
+	@if OUTPUT_DIR=$(TEST_TOP_SELFTEST_DIR)/shifted TOP_GRID_SHIFT=5.4 $(TEST_TOP) > $(TEST_TOP_SELFTEST_DIR)/shifted.log 2>&1; then \
+	    echo "the test top passed a grid that misses the block's pins"; exit 1; fi
+	grep -e '^FAIL' $(TEST_TOP_SELFTEST_DIR)/shifted.log | cut -c 1-100
+	grep -c '^FAIL V[DS][DS]: the grid check failed' $(TEST_TOP_SELFTEST_DIR)/shifted.log | grep -qx 2
+	grep -c '^FAIL V[DS][DS]: 0 of [1-9][0-9]* block M9 pins' $(TEST_TOP_SELFTEST_DIR)/shifted.log | grep -qx 2
+	cp flow/settings.tcl $(TEST_TOP_SELFTEST_DIR)/flow/
+	sed '/^write_def/i set extra [odb::dbSWire_create [$$block findNet VDD] ROUTED]\nodb::dbSBox_create $$extra [[$$db getTech] findLayer M8] {*}[lindex $$straps 0] STRIPE' \
+	    flow/test_top.tcl > $(TEST_TOP_SELFTEST_DIR)/flow/test_top.tcl
+	diff flow/test_top.tcl $(TEST_TOP_SELFTEST_DIR)/flow/test_top.tcl | grep -c '^>' | grep -qx 2
+	@if OUTPUT_DIR=$(TEST_TOP_SELFTEST_DIR)/short ABSTRACT_LEF=$(HANDOFF_DIR)/$(TOP).lef $(PNR) $(TEST_TOP_SELFTEST_DIR)/flow/test_top.tcl \
+	    > $(TEST_TOP_SELFTEST_DIR)/short.log 2>&1; then echo "the test top passed a top strap over a block strap"; exit 1; fi
+	grep '^FAIL VDD: 1 top shapes overlap' $(TEST_TOP_SELFTEST_DIR)/short.log
+	@if OUTPUT_DIR=$(TEST_TOP_SELFTEST_DIR)/closed ABSTRACT_LEF=$(CLOSED_LEF) $(PNR) flow/test_top.tcl \
+	    > $(TEST_TOP_SELFTEST_DIR)/closed.log 2>&1; then echo "the test top passed the closed abstract"; exit 1; fi
+	grep '^FAIL' $(TEST_TOP_SELFTEST_DIR)/closed.log
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$2 += 1; $$4 += 1; moved = 1; $$0 = "        " $$0 } { print }' \
+	    $(CLOSED_LEF) > $(TEST_TOP_SELFTEST_DIR)/moved.lef
+	diff $(CLOSED_LEF) $(TEST_TOP_SELFTEST_DIR)/moved.lef | grep -c '^[<>] *RECT ' | grep -qx 2
+	@if $(ABSTRACT_OPEN) --lef $(TEST_TOP_SELFTEST_DIR)/moved.lef --def $(FINAL).def --output $(TEST_TOP_SELFTEST_DIR)/moved_open.lef \
+	    > $(TEST_TOP_SELFTEST_DIR)/moved.txt 2>&1; then echo "the abstract passed a VDD pin off the block's vias"; exit 1; fi
+	grep '^FAIL VDD: every block V8 via' $(TEST_TOP_SELFTEST_DIR)/moved.txt
+	@echo "the test top and the open abstract failed on the bad grids and views, as they must"
 
 $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
