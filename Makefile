@@ -224,9 +224,13 @@ ir_run = rm -f $(4).txt && INPUT_DEF=$(REPORT_DEF) SDC_FILE=$(FUNC_SDC) RC_FILE=
     LIMITS_FILE=$(2) MACRO_POWER=$(3) MACRO_LIMIT_MW=$(6) VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt \
     $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/ir_bound.tcl > $(4).log 2>&1
 
+# the share of the drop that the SoC's grid leaves each layout's block at the bound with the limits' macro power
+# (DR-22, DR-29)
+DROP_BAR_MV ?= $(if $(filter compact,$(LAYOUT)),VDD 13.8 VSS 14.3,VDD 15.0 VSS 15.4)
+
 ir-bound: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	@mkdir -p $(REPORT_DIR)
-	@status=0; \
+	@status=0; export DROP_BAR_MV="$(if $(and $(filter bound,$(MACRO_POWER)),$(if $(MACRO_LIMIT_MW),,bar)),$(DROP_BAR_MV))"; \
 	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(IR_REPORT),,$(MACRO_LIMIT_MW)) || status=1; \
 	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(IR_REPORT).log; \
 	if test -f $(IR_REPORT).txt; then cat $(IR_REPORT).txt; \
@@ -275,7 +279,10 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	    echo "the drop check passed with no resistance for V4"; exit 1; fi
 	test ! -f $(IR_SELFTEST_DIR)/no_v4.txt
 	grep 'no resistance for V4' $(IR_SELFTEST_DIR)/no_v4.log || { tail -n 20 $(IR_SELFTEST_DIR)/no_v4.log; exit 1; }
-	@echo "the drop check failed on the heavy macros, on both bad tables, on a bad share and without a cut resistance, as it must"
+	@export DROP_BAR_MV='VDD 1.0 VSS 1.0'; if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),bound,$(IR_SELFTEST_DIR)/bar); then \
+	    echo "the drop check passed a bar of 1 mV"; exit 1; fi
+	grep '^FAIL VDD: worst drop .* at most 1.00 mV' $(IR_SELFTEST_DIR)/bar.txt
+	@echo "the drop check failed on the heavy macros, on both bad tables, on a bad share, without a cut resistance and under a bar of 1 mV, as it must"
 
 # each cross-block bus stage by stage, on the final layout's extracted wires at SS
 bus-plan: | $(LIB_FILES)
@@ -412,7 +419,17 @@ OWN_CHECKS = check-floorplan spare-check scan-sim xcheck clock-report gate-enabl
 
 own-checks: $(OWN_CHECKS)
 
-signoff: $(FINAL).def $(FINAL).gds $(LAYOUT_PNG)
+# make signoff signs off both layouts, one after the other, each with its own configuration, build folder and record
+# rows; make signoff-layout LAYOUT=... signs off one
+SIGNOFF_LAYOUTS ?= release compact
+.PHONY: signoff-layout
+
+signoff:
+	status=0; \
+	for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
+	exit $$status
+
+signoff-layout: $(FINAL).def $(FINAL).gds $(LAYOUT_PNG)
 	status=0; \
 	$(SIGNOFF) run signoff/$(CONFIG).toml --out $(BUILD)/signoff/$(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -598,7 +615,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)
     $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
 # the sign-off run rebuilds the hand-off views too
-signoff: $(HANDOFF_VIEWS)
+signoff-layout: $(HANDOFF_VIEWS)
 
 # the timing views are written from a copy of the constraints without the input drivers, since
 # write_timing_model counts a driving cell into every arc

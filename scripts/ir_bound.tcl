@@ -316,10 +316,20 @@ foreach net_name $nets {
     lappend results [format "%s %s: %.1f mA from %d M9 straps, worst drop %.2f mV (%.3f%% of %.2f V, at most %.1f%%) at %s (%.3f, %.3f)" \
         $verdict $net_name [expr {$current * 1e3}] [dict get $strap_count $net_name] [expr {$worst * 1e3}] $pct $supply \
         $drop_limit_pct $name $x $y]
+
+    # the share of the SoC's drop that its grid leaves the block, in mV by net
+    if {[info exists ::env(DROP_BAR_MV)] && [dict exists $::env(DROP_BAR_MV) $net_name]} {
+        set bar [dict get $::env(DROP_BAR_MV) $net_name]
+        if {![string is double -strict $bar]} { error "DROP_BAR_MV gives $net_name no drop in mV: $bar" }
+        set verdict [expr {$worst * 1e3 <= $bar ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { incr failed }
+        lappend results [format "%s %s: worst drop %.2f mV, at most %.2f mV for the SoC's grid, %.2f mA a strap" \
+            $verdict $net_name [expr {$worst * 1e3}] $bar [expr {$current * 1e3 / [dict get $strap_count $net_name]}]]
+    }
 }
 
 set handle [open $::env(REPORT_FILE) w]
-foreach line [concat $results [list "[expr {[llength $nets] - $failed}] passed, $failed failed"]] {
+foreach line [concat $results [list "[expr {[llength $results] - $failed}] passed, $failed failed"]] {
     puts $line
     puts $handle $line
 }
