@@ -727,6 +727,24 @@ handoff-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) scripts/check_handof
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef $(addprefix --liberty ,$(HANDOFF_LIBERTY)) | tee $(REPORT_DIR)/handoff_check.txt
 	@tail -n 1 $(REPORT_DIR)/handoff_check.txt | grep -x '[1-9][0-9]* passed, 0 failed'
 
+# the clock and port arcs of each corner's Liberty view: minimum period, clock tree path, clk capacitance and the
+# worst setup, hold and clock-to-output by edge; the self-test takes the clock tree path out of a copy, which must fail
+.PHONY: port-arcs port-arcs-selftest
+
+port-arcs: $(HANDOFF_LIBERTY)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/liberty_ports.py $(HANDOFF_LIBERTY) | tee $(REPORT_DIR)/port_arcs.txt
+
+port-arcs-selftest: $(HANDOFF_DIR)/$(TOP)_SS.lib
+	@mkdir -p $(BUILD)/selftest/port_arcs
+	sed 's/timing_type : min_clock_tree_path;/timing_type : combinational;/' $(HANDOFF_DIR)/$(TOP)_SS.lib \
+	    > $(BUILD)/selftest/port_arcs/no_tree.lib
+	test $$(diff $(HANDOFF_DIR)/$(TOP)_SS.lib $(BUILD)/selftest/port_arcs/no_tree.lib | grep -c '^>') = 1
+	@if python3 scripts/liberty_ports.py $(BUILD)/selftest/port_arcs/no_tree.lib > $(BUILD)/selftest/port_arcs/check.txt 2>&1; then \
+	    echo "the port arcs passed a view without a clock tree path"; exit 1; fi
+	grep '^liberty ports: FAIL .*clk has no min_clock_tree_path' $(BUILD)/selftest/port_arcs/check.txt
+	@echo "the port arcs failed on a view without a clock tree path, as it must"
+
 # a LEF with one pin renamed, and a Liberty whose widest output bus counts its bits the other way
 HANDOFF_SELFTEST_DIR = $(BUILD)/selftest/handoff
 
