@@ -447,3 +447,45 @@ RTL. R14-1 belonged to the metal-only change of release 1.4 and does not apply t
      - a cut of die area and pins has no rows, so its core is read as the die and the ``outline`` item fails on a correct layout
      - outline/release_1_4.def, cut by scripts/outline_cut.py from release 1.4's final DEF, holds the die area, the rows, the 20 macros (the check reads the start as a netlist, which needs a cell) and every pin
      - the sign-off's ``frozen`` check (ports, pins, pin order, outline) against the cut, which also passed on release 1.4's own final DEF; ``make handoff-outline`` compares the LEF with the cut
+
+Release 1.6: a compact derivative
+---------------------------------
+
+The plan of release 1.6 (architecture, Release 1.6: a compact derivative) was read against release 1.5 as built,
+and five findings were made. The derivative is release 1.5's synthesized netlist in an outline 752 sites narrower at
+the same height (229.446 x 110.700 um), built with ``make LAYOUT=compact`` into build/compact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-25
+     - serious
+     - the macros, halos, channels and margin keep their size, so the cut falls on the rows alone (15,862 um2 against 20,182 um2); with one site of padding the placer needs a density of about 0.69 against the 0.62 of flow/settings.tcl
+     - the cut is budgeted on r33's cells by zone and split 304 sites west, 448 east; the compact layout places at 0.72 against a padded minimum of 0.687; a placement and global-route trial came before the full flow
+     - r37 (runs/r37-compact-trial.rst): utilization by zone, placed timing with the gate leads (+27.7 ps, no failing end), overflow by layer and the global-route tries; ``make zone-utilization``
+   * - DR-26
+     - serious
+     - the channels carry the escape of 416 macro pins each and the south pins, and a bank's halo takes its neighbour's first M5 strap below a 1.7 um gap, so closing the channels gains little
+     - the pairs and channels stay as they are; the width comes from the end zones, and every row keeps at least 14 um
+     - the floorplan check on the derivative (``row_length``: shortest row 36.288 um; ``macro_channels``), r37
+   * - DR-27
+     - serious
+     - record rows are keyed by the configuration's name, so an ECO trial of the derivative through signoff/pungwe_seq_eco.toml would be judged against release 1.5's record, and ``--record`` would overwrite release 1.5's rows
+     - the derivative has its own configurations (signoff/pungwe_seq_compact.toml, its common, stress and ECO files) under the name ``pungwe_seq_compact``, with the goals ``die_area_um2`` at most 25,400 and ``period_ns`` at most 1.000; release 1.5's configurations and rows are unchanged
+     - the derivative's ECO trial through the whole sign-off (r39), and release 1.5's ``make signoff`` after it (r40)
+   * - DR-28
+     - serious
+     - the configurations and own checks name release 1.5's outline and build folder, so on the derivative the floorplan, strap and hand-off outline checks fail, and a stress run meant for it judges release 1.5's layout
+     - ``LAYOUT`` selects the outline, the build folder and the configuration in flow/settings.tcl and the Makefile, with release 1.5's values and command order unchanged (r33's DEF rebuilt byte for byte); outline/compact.def, written from release 1.5's cut by ``scripts/outline_cut.py narrow``, holds the derivative's intended pins and 21 straps of each net
+     - the sign-off's ``frozen`` check (ports, pins, pin order, outline) against outline/compact.def; ``make cross-layout`` in each layout, where each outline-bound check fails on the other layout's outline
+   * - DR-29
+     - serious
+     - with release 1.5's strap pitch the derivative keeps 21 M9 straps of each net, each carrying about 10.4 mA at the bound against 8.7 mA, and the block's own analysis cannot show it; a block at release 1.5's bar would total about 22.1 mV with the top
+     - the block's drop at the bound must stay within 13.8 mV (``VDD``) and 14.3 mV (``VSS``); the integration notes give the strap count, the current per strap and per rail and the top's share, and that a top grid sized for release 1.5 needs about 19% more per strap
+     - ``make ir-bound LAYOUT=compact`` (the bar in ``DROP_BAR_MV``) and with ``MACRO_LIMIT_MW=1.41``; doc/integration.rst, Compact layout

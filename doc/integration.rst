@@ -108,11 +108,24 @@ Routing over the block
 
 Inside the block, signals and the clock use M2 to M7 (r15: no signal net above M7 and no supply net above M9, sign-off
 routing check), and the supply grid uses M1, M2 and M5 to M9. The abstract LEF is written with
-``write_abstract_lef -bloat_occupied_layers``, which closes every layer that holds any shape over the whole outline.
-Its obstructions therefore cover M1 to M9 and the threshold-voltage layers, each with one rectangle from (0, 0) to
-(270.054, 110.700). The only routing layer that the LEF leaves open over the block is the kit's pad layer above M9,
-which the SoC's signals do not use, so the top routes no signal over the block and takes its wires around it. In the
-GDS, M8 and M9 hold only the mesh straps of the block, but the LEF does not open the gaps between them.
+``write_abstract_lef -bloat_occupied_layers`` and then opened again on M8 and M9 by scripts/abstract_open.py. It
+closes M1 to M7, V1 to V6 and the threshold-voltage layers over the whole outline, so the top routes no signal over
+the block. On M8 it obstructs only the block's own M8 straps (10 of each net, 1.6 um wide at a 10.8 um pitch), on V7
+and V8 only their footprints (V8 cut back where a strap crosses a supply pin), and on M9 nothing: the M9 straps are
+the supply pins, and no obstruction lies over them. The gaps between the M8 straps, at least 6.6 um, are open to the
+top's grid. Since release 1.6 both layouts' abstracts are written this way; release 1.5's hand-off LEF so written is a
+new revision of its views, with its layout unchanged.
+
+``make test-top`` shows that a top-level grid joins the block's supply pins. flow/test_top.tcl places the abstract
+in a top with a 20 um margin, builds M8 straps in the gaps between the block's M8 straps and M9 straps over the
+block's M9 pins with the grid tool, and adds the M8 to M9 vias onto the pins with a macro grid on the instance that
+holds only that connection: the grid tool alone cuts the top's M9 straps short of the block's pins and joins none of
+them. The router's grid check must find each net connected, and every block M9 pin must carry vias of its own net,
+with no top shape on a block strap or on a pin of the other net. On release 1.5's abstract 25 of 25 pins of each net
+are reached (225 vias on ``VDD``, 250 on ``VSS``), and on the compact layout's 21 of 21 (189 and 210).
+``make test-top-selftest`` shows the check failing on a grid shifted half a pitch off the pins, on a top strap laid
+over a block strap, on the closed abstract and on an abstract whose ``VDD`` pin has moved off the block's vias. No
+DRC of the top and no drop analysis of the top's grid were run.
 
 Power
 -----
@@ -142,11 +155,9 @@ M7          0.544        21.6         sparse straps; 4.18 um pitch over the macr
 M8, M9      1.6          10.8         mesh; the M9 straps are the supply pins
 =========== ============ ============ =====================================================
 
-The top joins the block on its M9 straps, either with M9 straps of its own in the same columns or from above with
-V9 vias from the pad layer. Each block strap ends 2.151 um inside the north and south edges, and the LEF's M9
-obstruction covers the whole outline, pins included, so a top-level strap that continues a block strap across the
-edge overlaps the obstruction over that margin. Neither way was tried with the top's grid, and how its grid generator
-and router treat the obstruction over the supply pins is open.
+The top joins the block on its M9 straps, from its own M8 straps through V8 vias onto the pins, as ``make test-top``
+does (`Routing over the block`_), or with M9 straps of its own in the same columns. Each block strap ends 2.151 um
+inside the north and south edges.
 
 The sign-off judges the static drop at the typical corner (0.70 V) with the power of the testbench's workload, in
 which each macro takes its Liberty power at that activity plus the 1.2 mW that the limits add for it. Every M9 strap
@@ -327,6 +338,102 @@ Release 1.5 (r33) runs the same function in the same outline, pins and M9 straps
   net and full M6 straps (runs/r33-release-1-5.rst). Nothing above M7 changed.
 
 The sections above give release 1.4's figures where they name r23 or r29.
+
+Compact layout (release 1.6)
+----------------------------
+
+The compact layout (r38, ``make LAYOUT=compact``) is the same netlist and function in a narrower outline, for a
+channel of the same height about 41 um shorter. The cluster's and the array's wiring meets it where it meets release
+1.5: only the east edge and the south pins move.
+
+=================== ======================================================= ==========================================
+item                compact layout                                          release 1.5
+=================== ======================================================= ==========================================
+die                 229.446 x 110.700 um, 25,399.7 um2                      270.054 x 110.700 um, 29,895.0 um2
+core                225.126 x 106.380 um, origin (2.160, 2.160)             265.734 x 106.380 um, the same origin
+west pins           754, the heights, layers and order of release 1.5       754
+east pins           557 at x 229.446 um, the heights, layers and order of   557 at x 270.054 um
+                    release 1.5
+south pins          35 on M5 in the centre channel, the same order, ``clk`` 35, ``clk`` at x 135.084 um
+                    at x 118.668 um
+M9 supply straps    21 of each net, the same x as release 1.5's first 21    25 of each net
+                    (``VSS`` 3.36 to 4.96 um up to 219.36 to 220.96 um,
+                    ``VDD`` 5.96 to 7.56 um up to 221.96 to 223.56 um)
+=================== ======================================================= ==========================================
+
+The sign-off's ``frozen`` check holds ports, pins, pin order and outline to outline/compact.def, which
+``scripts/outline_cut.py narrow`` writes from release 1.5's cut, and ``make straps-check`` holds the 21 straps of
+each net to it. The hand-off LEF's outline and 1,346 signal pins equal the cut's (``make handoff-outline``).
+
+Clock, from the project's clock report and the sign-off on r38: the mean insertion at the registers is 216.6, 159.8
+and 128.4 ps at SS, TT and FF (the sign-off reads 214.5, 158.6 and 127.8 ps), the register skew 29.8, 21.4 and
+18.5 ps, the port registers within 14.3 ps and the SRAM clock pins within 9.7 ps of the mean at SS, and the clock-pin
+slew at TT 37.2 ps. The tree drives 340 clock gates and 169 copies of 89 of them, each copy covering a square of
+60 um.
+
+The clock and port arcs of each layout's own Liberty views (``make port-arcs``, scripts/liberty_ports.py; each view
+written in a session of its own corner from the SDC without driving cells). The clock tree path is the rising arc
+at the smallest transition; setup, hold and clock-to-output are the largest over each edge's ports at the same
+point of their tables.
+
+====================== ========= ========= ========== ========== =========== =========== ===========
+view                   minimum   clock     clock      ``clk``    west setup, east setup, south setup,
+                       period    tree path tree path  (fF)       hold, out   hold, out   hold, out
+                       (ps)      min (ps)  max (ps)              (ps)        (ps)        (ps)
+====================== ========= ========= ========== ========== =========== =========== ===========
+compact, SS            963.6     178.2     226.1      5.61       164.7,      120.4,      -40.1,
+                                                                 139.5,      144.1,      154.4,
+                                                                 555.1       577.1       447.6
+compact, TT            752.2     133.2     167.1      5.79       104.0,      70.9,       -31.2,
+                                                                 107.0,      111.7,      115.7,
+                                                                 397.9       418.2       328.8
+compact, FF            655.3     108.3     135.9      6.07       69.9,       47.8,       -25.2,
+                                                                 91.2,       93.8,       96.2,
+                                                                 310.4       329.8       261.7
+release 1.5, SS        963.3     180.9     227.4      11.00      163.2,      116.1,      25.8,
+                                                                 140.4,      144.2,      159.0,
+                                                                 568.6       569.4       455.8
+release 1.5, TT        759.3     136.2     172.1      11.18      100.9,      71.1,       12.1,
+                                                                 108.7,      112.0,      114.8,
+                                                                 409.9       411.6       329.8
+release 1.5, FF        666.1     111.2     142.6      11.46      68.5,       46.7,       0.4,
+                                                                 93.4,       95.3,       94.9,
+                                                                 322.0       322.5       261.6
+====================== ========= ========= ========== ========== =========== =========== ===========
+
+Release 1.5's rows are read from its views as written again in release 1.6 (the same layout, r33's DEF); they
+replace the port arcs of r23 in `Clock`_. The south setup and hold are those of ``rst_n`` and the scan ports.
+
+Power and supply, from the sign-off on r38 and ``make ir-bound LAYOUT=compact``:
+
+================================ ========================== ==========================
+figure                           compact (r38)              release 1.5 (r33)
+================================ ========================== ==========================
+power at the workload            52.55 mW (clock tree 4.88, 53.67 mW (clock tree 5.74,
+                                 leakage 2.68)              leakage 2.68)
+drop at the workload             9.09 mV (``VDD``),         7.91 mV (``VDD``),
+                                 9.33 mV (``VSS``)          8.43 mV (``VSS``)
+power at the bound (1.2 mW a     151.21 mW, 216.0 mA a rail 152.34 mW, 217.6 mA a rail
+macro)
+drop at the bound                11.14 mV (``VDD``),        11.14 mV (``VDD``),
+                                 10.80 mV (``VSS``)         10.80 mV (``VSS``)
+the same at 1.41 mW a macro      11.48 and 11.14 mV at      11.49 and 11.14 mV at
+                                 222.0 mA                   223.6 mA
+M9 straps of each net            21                         25
+current per strap at the bound   10.29 mA (10.57 mA at      8.70 mA (8.94 mA at
+                                 1.41 mW)                   1.41 mW)
+bar for the block's drop at the  13.8 mV (``VDD``),         15.0 mV (``VDD``),
+bound (DR-29, DR-22)             14.3 mV (``VSS``)          15.4 mV (``VSS``)
+left for the top at 1.41 mW      9.52 mV (``VDD``),         9.51 mV (``VDD``),
+                                 9.86 mV (``VSS``)          9.86 mV (``VSS``)
+================================ ========================== ==========================
+
+The block's analysis holds every M9 strap at the supply, so the drop that the fewer straps add falls on the top's
+grid, which its figure cannot show. Each strap carries 18% more current than in release 1.5 at the bound (10.29
+against 8.70 mA), and a top grid sized for release 1.5 needs about 19% more current capacity for each strap, or
+more straps of its own between the block's. The top grid of DR-22 over 21 straps drops about 7.14 mV (``VDD``) and
+6.67 mV (``VSS``) at 224 mA, which with the block's 11.48 and 11.14 mV at 1.41 mW a macro totals 18.6 and 17.8 mV,
+within the 21 mV limit.
 
 Spare cells
 -----------
@@ -795,10 +902,9 @@ The model has these limits:
 Open points
 -----------
 
-* The M9 supply straps end 2.151 um inside the north and south edges, under the LEF's M9 obstruction, and the way the
-  top's grid joins them has not been tried (`Power`_).
-* The LEF closes M1 to M9 over the whole block, so the top has no routing over it, although the layout leaves room
-  between the mesh straps on M8 and M9.
+* The test top (``make test-top``) shows a top grid joining the supply pins, but neither a DRC of such a top nor an
+  analysis of its drop was run, and the top's own grid tool needs the macro-grid connection to place the vias
+  (`Routing over the block`_).
 * The three SPEF files are one extraction, so the views give the top no RC corners (`Hand-off views`_).
 * The reference pin of the hand-off SDC is clocked 2.1 ps after the mean arrival that the port budgets were signed
   off against at SS, 0.7 ps after it at TT and 0.1 ps before it at FF (r23).

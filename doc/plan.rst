@@ -454,6 +454,47 @@ stores the complement where a register copies another, which takes the count to 
 plan's 50,000. The frozen outline holds it at 49.8% utilization after scan insertion.
 The limits set 100,000 cells as a ceiling for synthesis settings, which move the count by up to half.
 
+Compact layout
+--------------
+
+Release 1.6 lays the same synthesized netlist out in a second outline for the SoC's cost-down sibling, which gives the
+block a channel of the same height about 41 um shorter (``make LAYOUT=compact``, build/compact). The cluster stays
+to the west and the array to the east, and release 1.5's layout stays the main product.
+
+================= ==================================================================================================
+item              compact layout
+================= ==================================================================================================
+core              225.126 x 106.380 um (4,169 sites by 394 rows), 752 sites narrower than release 1.5's
+die               229.446 x 110.700 um, 25,399.7 um2, 15% below 29,895.0 um2 (goal ``die_area_um2`` at most
+                  25,400)
+rows              15,862.5 um2 against 20,182.4 um2: the macros, halos, channels and margin keep their size, so
+                  the whole cut falls on the rows
+west zone         41.3 um wide (304 sites less); the rows beside the macro rows 36.3 um after the 5 um cut
+east zone         60.2 um wide (448 sites less); the rows beside the macro rows 55.1 um
+macros            the pairs and channels of release 1.5, 16.416 um further west
+pins              west pins where release 1.5 has them; east pins at the same heights, layers and order on the
+                  new edge; south pins in the same order in the centre channel (``clk`` at x 118.668 um)
+supply straps     21 M9 straps of each net at release 1.5's pitch and offset from the west edge, against 25
+================= ==================================================================================================
+
+r33's final cells (taps and spares in, fill out) fill the west and east zones to one density, 51.1% and 51.3% of
+their rows, so the 752 sites are split in proportion to the zones' rows: 304 from the west and 448 from the east,
+which leaves the two ends at one density with r33's cells. After repair the cells fill 65% of the rows, against
+51% in release 1.5's outline.
+
+At global placement the cells padded by one site on each side take 0.687 of the free rows, against 0.543 in release
+1.5's outline, so the compact layout places at a density of 0.72. The tree's gate copies stand at the middle of
+their registers, and with the rows 60% full the copies of neighbouring gates piled up to 15 in 25 um2, where global
+routing overflowed, so each copy covers a square of 60 um (40 um in release 1.5), which gives 169 copies of 89 gates
+against 308. Global routing holds back 15% of M3 and M5 and none of M7, against 25%, 25% and 10%, because the pin
+edges of the banks, where only M5 and M7 run vertically under the macro grid's M7 straps, stayed one track over
+(runs/r37-compact-trial.rst).
+
+The same power falls on 21 straps of each net in place of 25, so each strap carries a sixth more current at the
+bound, and the top's grid takes a larger share of the drop. The block's own drop at the bound must therefore stay
+within 13.8 mV on ``VDD`` and 14.3 mV on ``VSS``, so that the top grid of DR-22 over 21 straps (7.14 and 6.67 mV at
+224 mA) still leaves the total within 21 mV (doc/integration.rst, Compact layout).
+
 RTL freeze
 ----------
 
