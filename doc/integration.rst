@@ -413,6 +413,8 @@ power at the workload            52.55 mW (clock tree 4.88, 53.67 mW (clock tree
                                  leakage 2.68)              leakage 2.68)
 drop at the workload             9.09 mV (``VDD``),         7.91 mV (``VDD``),
                                  9.33 mV (``VSS``)          8.43 mV (``VSS``)
+drop at the stress run           11.9 mV (``VDD``), 12.1 mV   10.9 mV (``VDD``), 10.6 mV
+(``make stress-power``)          (``VSS``) at 138.1 mW      (``VSS``) at 139.0 mW
 power at the bound (1.2 mW a     151.21 mW, 216.0 mA a rail 152.34 mW, 217.6 mA a rail
 macro)
 drop at the bound                11.14 mV (``VDD``),        11.14 mV (``VDD``),
