@@ -462,6 +462,12 @@ check-floorplan-selftest: $(PLACED).def
 	    echo "the floorplan check passed a die four rows taller than the frozen outline"; exit 1; fi
 	grep '^FAIL outline' $(BUILD)/selftest/outline.log
 	@echo "the floorplan check failed on a die taller than the frozen outline, as it must"
+	awk '!cut && /^ROW / { $$8 = 200; cut = 1 } 1' $(PLACED).def > $(BUILD)/selftest/short_row.def
+	test $$(diff $(PLACED).def $(BUILD)/selftest/short_row.def | grep -c '^>') = 1
+	if INPUT_DEF=$(BUILD)/selftest/short_row.def $(PNR) scripts/check_floorplan.tcl > $(BUILD)/selftest/short_row.log 2>&1; then \
+	    echo "the floorplan check passed a row of 200 sites"; exit 1; fi
+	grep '^FAIL row_length' $(BUILD)/selftest/short_row.log
+	@echo "the floorplan check failed on a row of 10.8 um, as it must"
 
 # spare groups: content, ties, reach over the rows and share of the area, and each spare where detailed placement
 # fixed it
