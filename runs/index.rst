@@ -47,6 +47,9 @@ r36 `r33-release-1-5`_        release        +51.6      0        +3.6 (FF)  0   
 r37 `r37-compact-trial`_      global route   +27.7 pl.  0        n/a        0        n/a 9,606 (placed)
 r38 `r38-release-1-6`_        SIGNOFF PASS   +43.8      0        +5.3 (FF)  0        0   10,199
 r39 `r39-eco-trial-1-6`_      ECO, PASS      +43.8      0        +5.3 (FF)  0        0   10,199
+r40 `r40-release-1-6-clean`_  SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
+r40 `r40-release-1-6-clean`_  SIGNOFF PASS   +43.8      0        +5.3 (FF)  0        0   10,199
+r41 `r40-release-1-6-clean`_  release        +43.8      0        +5.3 (FF)  0        0   10,199
 === ========================= ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -75,3 +78,4 @@ r39 `r39-eco-trial-1-6`_      ECO, PASS      +43.8      0        +5.3 (FF)  0   
 .. _r37-compact-trial: r37-compact-trial.rst
 .. _r38-release-1-6: r38-release-1-6.rst
 .. _r39-eco-trial-1-6: r39-eco-trial-1-6.rst
+.. _r40-release-1-6-clean: r40-release-1-6-clean.rst
