@@ -44,6 +44,9 @@ export BUS_ROUTING
 # the same ranges read back from a database, for the ECO stage, whose session reads the DEF
 NET_RANGES = tools/net_ranges.tcl
 
+# the drop estimate in the router's own grid analysis, which feeds each M4 supply stripe of a macro alone
+IR_STRIPES_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
 # pictures: the router draws none
 OPENROAD_EXE = openroad
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -threads $(THREADS)
