@@ -60,6 +60,7 @@ export SDC_FILE = $(FUNC_SDC)
 .PHONY: scan-enable-report scan-enable-selftest hold-buffers bench-selftest cell-attribution cell-attribution-selftest
 .PHONY: handoff-open test-top test-top-selftest
 .PHONY: gate-enables gate-enables-selftest ir-bound ir-bound-selftest spare-check spare-check-selftest port-hold
+.PHONY: ir-stripes ir-stripes-selftest
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan final layout-picture handoff
@@ -219,18 +220,19 @@ RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 IR_REPORT = $(REPORT_DIR)/ir_$(MACRO_POWER)$(if $(MACRO_LIMIT_MW),_$(MACRO_LIMIT_MW)mW)
 
 # $(1) power table, $(2) limits, $(3) macro power, $(4) report file without its extension, $(5) wire values if not
-# RC_FILE, $(6) each macro's share in mW if not the limits'
+# RC_FILE, $(6) each macro's share in mW if not the limits', $(7) the program that runs the script if not OpenROAD
 ir_run = rm -f $(4).txt && INPUT_DEF=$(REPORT_DEF) SDC_FILE=$(FUNC_SDC) RC_FILE=$(or $(5),$(RC_FILE)) INSTANCE_POWER=$(1) \
     LIMITS_FILE=$(2) MACRO_POWER=$(3) MACRO_LIMIT_MW=$(6) VOLTAGE_DIR=$(4) REPORT_FILE=$(4).txt \
-    $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/ir_bound.tcl > $(4).log 2>&1
+    $(or $(7),$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)) scripts/ir_bound.tcl > $(4).log 2>&1
 
 # the share of the drop that the SoC's grid leaves each layout's block at the bound with the limits' macro power
 # (DR-22, DR-29)
 DROP_BAR_MV ?= $(if $(filter compact,$(LAYOUT)),VDD 13.8 VSS 14.3,VDD 15.0 VSS 15.4)
+ir_bar = $(if $(and $(filter bound,$(MACRO_POWER)),$(if $(MACRO_LIMIT_MW),,bar)),$(DROP_BAR_MV))
 
 ir-bound: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	@mkdir -p $(REPORT_DIR)
-	@status=0; export DROP_BAR_MV="$(if $(and $(filter bound,$(MACRO_POWER)),$(if $(MACRO_LIMIT_MW),,bar)),$(DROP_BAR_MV))"; \
+	@status=0; export DROP_BAR_MV="$(ir_bar)"; \
 	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(IR_REPORT),,$(MACRO_LIMIT_MW)) || status=1; \
 	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(IR_REPORT).log; \
 	if test -f $(IR_REPORT).txt; then cat $(IR_REPORT).txt; \
@@ -283,6 +285,55 @@ ir-bound-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
 	    echo "the drop check passed a bar of 1 mV"; exit 1; fi
 	grep '^FAIL VDD: worst drop .* at most 1.00 mV' $(IR_SELFTEST_DIR)/bar.txt
 	@echo "the drop check failed on the heavy macros, on both bad tables, on a bad share, without a cut resistance and under a bar of 1 mV, as it must"
+
+# the same estimate in the router's own grid analysis, which gives each M4 supply stripe of a macro an even share of
+# its current with no tie between the stripes, under the same limit and bars. STRAP_DROP adds, for every macro, the
+# part of its drop that falls along its own M5 strap, from the current of each piece of the strap
+IR_STRIPES_REPORT = $(REPORT_DIR)/ir_stripes_$(MACRO_POWER)$(if $(MACRO_LIMIT_MW),_$(MACRO_LIMIT_MW)mW)
+
+ir-stripes ir-stripes-selftest: export STRAP_DROP = 1
+
+ir-stripes: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; export DROP_BAR_MV="$(ir_bar)"; \
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),$(MACRO_POWER),$(IR_STRIPES_REPORT),,$(MACRO_LIMIT_MW),$(IR_STRIPES_RUN)) \
+	    || status=1; \
+	sed -n '/^layout:/,/^power:/p;/^macro internal/p' $(IR_STRIPES_REPORT).log; \
+	if test -f $(IR_STRIPES_REPORT).txt; then cat $(IR_STRIPES_REPORT).txt; \
+	else tail -n 20 $(IR_STRIPES_REPORT).log; fi; \
+	exit $$status
+
+# the router's run must pass the workload, and fail with twenty times the limits' share for each macro and under a
+# bar of 1 mV; with M5 at twice its resistance the drop along the worst macro's strap must double. The bad tables,
+# shares and resistances of ir-bound-selftest stop the same script before its analysis
+IR_STRIPES_SELFTEST_DIR = $(BUILD)/selftest/ir_stripes
+
+ir-stripes-selftest: $(TYPICAL_LIB_FILES) | $(LIB_FILES)
+	rm -rf $(IR_STRIPES_SELFTEST_DIR)
+	mkdir -p $(IR_STRIPES_SELFTEST_DIR)
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_STRIPES_SELFTEST_DIR)/workload,,,$(IR_STRIPES_RUN)) \
+	    || { tail -n 20 $(IR_STRIPES_SELFTEST_DIR)/workload.log; exit 1; }
+	tail -n 1 $(IR_STRIPES_SELFTEST_DIR)/workload.txt | grep -x '2 passed, 0 failed'
+	grep -c '^V[DS][DS]: worst macro .* along its M5 strap' $(IR_STRIPES_SELFTEST_DIR)/workload.txt | grep -qx 2
+	if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_STRIPES_SELFTEST_DIR)/heavy_share,,24.0,$(IR_STRIPES_RUN)); then \
+	    echo "the router's drop check passed the workload with MACRO_LIMIT_MW=24.0"; exit 1; fi
+	tail -n 1 $(IR_STRIPES_SELFTEST_DIR)/heavy_share.txt | grep -x '[0-9]* passed, [1-9][0-9]* failed'
+	@export DROP_BAR_MV='VDD 1.0 VSS 1.0'; \
+	if $(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),bound,$(IR_STRIPES_SELFTEST_DIR)/bar,,,$(IR_STRIPES_RUN)); then \
+	    echo "the router's drop check passed a bar of 1 mV"; exit 1; fi
+	grep '^FAIL VSS: worst drop .* at most 1.00 mV' $(IR_STRIPES_SELFTEST_DIR)/bar.txt
+	awk '$$1 == "set_layer_rc" && $$2 == "-layer" && $$3 == "M5" { $$5 = 2 * $$5 } 1' $(RC_FILE) > $(IR_STRIPES_SELFTEST_DIR)/m5_double.tcl
+	diff $(RC_FILE) $(IR_STRIPES_SELFTEST_DIR)/m5_double.tcl | grep -c '^[<>]' | grep -qx 2
+	$(call ir_run,$(INSTANCE_POWER),$(LIMITS_FILE),workload,$(IR_STRIPES_SELFTEST_DIR)/m5_double,$(IR_STRIPES_SELFTEST_DIR)/m5_double.tcl,,$(IR_STRIPES_RUN)) \
+	    || { tail -n 20 $(IR_STRIPES_SELFTEST_DIR)/m5_double.log; exit 1; }
+	@for net in VDD VSS; do \
+	    single=$$(sed -n "s/^$$net: worst macro .* of which \([0-9.]*\) mV .*/\1/p" $(IR_STRIPES_SELFTEST_DIR)/workload.txt); \
+	    double=$$(sed -n "s/^$$net: worst macro .* of which \([0-9.]*\) mV .*/\1/p" $(IR_STRIPES_SELFTEST_DIR)/m5_double.txt); \
+	    echo "$$net: $$single mV along the worst macro's M5 strap, $$double mV with M5 at twice its resistance"; \
+	    awk -v single="$$single" -v double="$$double" 'BEGIN { exit !(single > 0 && double >= 1.8 * single && double <= 2.2 * single) }' \
+	        || { echo "the drop along the strap did not double with the resistance of M5"; exit 1; }; \
+	done
+	@echo "the router's drop check failed on the heavy macros and under a bar of 1 mV, and its strap figures doubled with M5, as they must"
 
 # each cross-block bus stage by stage, on the final layout's extracted wires at SS
 bus-plan: | $(LIB_FILES)

@@ -234,10 +234,10 @@ Up to release 1.2 the estimate ran the router's grid analysis, and at the worklo
 1.65 to 1.98 times the sign-off's. Both analyses took the same power, sources and resistances. They differ in where a
 macro's current enters the grid. OpenROAD's analysis, which the sign-off runs, injects a macro's current at one node
 that is joined to every supply stripe of the macro, so the current divides by each stripe's resistance to the grid
-and the macro has one voltage. The router's analysis gives each of the macro's M4 supply stripes (18 on ``VDD``, 20
-on ``VSS``) an even share at its own via, with no tie between the stripes, and reports the worst stripe. Every
-stripe reaches the grid through the one M5 strap of its net over the macro, which meets the M6 straps every 5.4 um,
-so the stripes fed midway between two M6 straps drive their current along that strap. At the worst macro of r20 the
+and the macro has one voltage. The router's analysis gives each of the macro's M4 supply stripes (18 on ``VDD``, 19
+on ``VSS``) an even share, spread along the stripe, with no tie between the stripes, and reports the worst stripe.
+Each stripe reaches the grid through the M5 straps of its net over the macro, which meet the M6 straps every 5.4 um,
+so a stripe that lies away from an M6 strap drives its current along the M5 strap. At the worst macro of r20 the
 M5 strap alone gave 4.60 of the router's 10.5 mV on ``VDD`` and 6.87 of its 13.25 mV on ``VSS``. At the standard
 cells the two analyses agreed within about 5%. The estimate now runs OpenROAD's analysis and reads the Liberty and
 SDC files as text, because the analysis gave other drops in a session with Liberty loaded. On r20 it read the
@@ -246,8 +246,8 @@ stress run.
 
 The two current models bracket the real macro, whose internal grid is neither ideal nor absent. The sign-off's model,
 which the estimate follows, ties all of a macro's supply pins as an ideal internal grid would, and the router's
-assumes no internal grid at all (`Open points`_). The estimate at the bound agrees with release 1.0's sign-off at the
-bound on the same grid, 16.1 mV on ``VDD`` and 16.5 mV on ``VSS`` at 138.2 mW (r08, r09).
+assumes no internal grid at all. The estimate at the bound agrees with release 1.0's sign-off at the bound on the
+same grid, 16.1 mV on ``VDD`` and 16.5 mV on ``VSS`` at 138.2 mW (r08, r09).
 
 On the estimate at the bound, the top's grid must deliver about 191 mA to each instance with at most 5.12 mV of drop
 on ``VDD`` and 4.76 mV on ``VSS`` at the block's M9 straps, across all 25 straps of each net. The estimate keeps the
@@ -256,6 +256,38 @@ only the macros. The table does not split a macro's internal power between its c
 replaces all of it (7.60 mW for the 20 macros at the workload) by the clock pins' power at the bound, and the data
 pins' share of it is left out. The power, the drops and the share left for the top rest on the SRAM's typical-only
 model and are estimates.
+
+``make ir-stripes`` runs the same estimate in the router's analysis, and gives for every macro the part of its drop
+that falls along its own M5 strap, from the current of each piece of the strap (r42). On both current grids at the
+bound it reads:
+
+============ ======== ========================== ========================== ========================== =============
+layout       macro    router's model, ``VDD``    router's model, ``VSS``    sign-off's model           bar
+             power                                                          (``make ir-bound``)
+============ ======== ========================== ========================== ========================== =============
+release 1.5  1.2 mW   14.78 mV (2.11%), 6.99 mV  18.34 mV (2.62%), 10.26 mV 11.14 mV ``VDD``,          15.0 mV
+                      on the strap               on the strap               10.80 mV ``VSS``           ``VDD``,
+                                                                                                       15.4 mV
+                                                                                                       ``VSS``
+release 1.5  1.41 mW  15.24 mV (2.18%), 7.21 mV  18.91 mV (2.70%), 10.58 mV 11.49 and 11.14 mV
+                      on the strap               on the strap
+compact      1.2 mW   14.81 mV (2.12%), 7.00 mV  18.26 mV (2.61%), 10.23 mV 11.14 and 10.80 mV         13.8 mV
+                      on the strap               on the strap                                          ``VDD``,
+                                                                                                       14.3 mV
+                                                                                                       ``VSS``
+compact      1.41 mW  15.27 mV (2.18%), 7.22 mV  18.84 mV (2.69%), 10.55 mV 11.48 and 11.14 mV
+                      on the strap               on the strap
+============ ======== ========================== ========================== ========================== =============
+
+Every figure of both models is within 3% (21 mV) for the block alone. The router's model misses the block's bar on
+``VSS`` in both layouts by 2.9 to 4.5 mV, on ``VDD`` in the compact layout by 1.0 and 1.5 mV, and on ``VDD`` in
+release 1.5 with 1.41 mW a macro by 0.24 mV. With the top's drop of DR-22 and DR-29 at 224 mA, its total exceeds
+21 mV on both rails of both layouts (up to 25.5 mV, compact ``VSS``). In every macro the largest drop along a strap
+lies at the northmost stripe, and at the worst macros the worst node lies at the far end of that stripe. The macro
+grid's last M6 strap lies 5.05 um (``VSS``) and 4.67 um (``VDD``) below the bank's north edge, so the three
+northmost stripes of each net feed the M5 strap from one side over 4.79 and 3.64 um, and about half of the drop
+(10.2 and 7.0 mV) falls along that strap. The two layouts have the same grid over the macros and read alike. The
+miss stays open for the next release's grid (`Open points`_).
 
 Clock
 -----
@@ -912,6 +944,13 @@ Open points
   off against at SS, 0.7 ps after it at TT and 0.1 ps before it at FF (r23).
 * The macro's current model brackets the static drop at the bound. The sign-off's analysis, which the estimate
   follows, ties all of a macro's supply pins as an ideal internal grid would. With an even share of the current on
-  each supply stripe and no tie between them, the bound read 26.26 mV on ``VDD`` and 32.68 mV on ``VSS`` on the r20
-  layout, over the 21 mV limit. Which model is nearer the real macro is not known (`Power`_).
+  each supply stripe and no tie between them (``make ir-stripes``, r42), the bound with the limits' 1.2 mW a macro
+  reads 14.78 mV on ``VDD`` and 18.34 mV on ``VSS`` in release 1.5's layout and 14.81 and 18.26 mV in the compact
+  layout, and 15.24 and 18.91 mV, and 15.27 and 18.84 mV, with 1.41 mW. Each is within 3% (21 mV) for the block
+  alone, but over the block's bar on ``VSS`` in both layouts (15.4 and 14.3 mV), on ``VDD`` in the compact layout
+  (13.8 mV) and on ``VDD`` in release 1.5 with 1.41 mW (15.0 mV), so that with the top's share the total exceeds
+  21 mV on both rails. About half of each figure falls along the M5 strap between a bank's three northmost stripes
+  and its last M6 strap, 4.67 to 5.05 um below its north edge. The grid change planned for the next release is six
+  M6 strap pairs over each bank in place of five (``macro_m6_offset`` 0.35 um in place of 1.35 um), estimated to
+  bring the figure to about 11 mV on both rails. Which model is nearer the real macro is not known (`Power`_).
 * The timing views, the power and the IR drop rest on the SRAM's typical-only model and are estimates.

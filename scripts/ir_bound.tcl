@@ -187,6 +187,7 @@ set macro_clock_power 0.0
 set macro_other_power 0.0
 set macro_replaced_power 0.0
 set macros 0
+set macro_boxes [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
@@ -196,6 +197,10 @@ foreach inst [$block getInsts] {
     if {$cell ne $master} { error "$name is $master in the database and $cell in $::env(INSTANCE_POWER)" }
     if {$master eq $macro_master} {
         incr macros
+        set box [$inst getBBox]
+        dict set macro_boxes $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {double($value) / $microns}
+        }]
         # the table does not split the internal power between clock and data pins, so the bound
         # replaces all of it by the clock pins' power
         if {$macro_power eq "bound"} {
@@ -278,17 +283,151 @@ if {$macro_power eq "bound"} {
     puts [format "macro internal power of the table, replaced by the clock pins: %.2f mW" [expr {$macro_replaced_power * 1e3}]]
 }
 
-# static drop of each rail
+# drop along each macro's M5 straps, from the current of every piece of the grid. The current file gives no sense
+# of flow, so each strap is followed from its south end, and at every node the senses of the vias are chosen that
+# leave the current of the next piece. Each via from a stripe is then traced along the strap, against the flow, to the
+# first M6 strap that feeds it. sense is 1 for a power net and -1 for a ground net
+proc macro_at {macro_boxes x y} {
+    dict for {name box} $macro_boxes {
+        lassign $box xmin ymin xmax ymax
+        if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} { return $name }
+    }
+    return {}
+}
+
+proc strap_drops {current_file sense macro_boxes strap_widths sheet_resistance} {
+    set handle [open $current_file]
+    if {[gets $handle] ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
+        error "unexpected columns in $current_file"
+    }
+    set pieces [dict create]
+    set above [dict create]
+    set branches [dict create]
+    while {[gets $handle line] >= 0} {
+        lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+        if {![string is double -strict $amps] || $amps < 0.0} { error "$current_file: bad line $line" }
+        if {$layer0 eq "M5" && $layer1 eq "M5" && $x0 eq $x1} {
+            if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+            if {[dict exists $above "$x0 $y0"]} { error "$current_file: two pieces leave $x0 $y0 northward" }
+            dict set above "$x0 $y0" [list $y1 $amps]
+            dict set pieces $x0 $y0 1
+            dict set pieces $x0 $y1 1
+            continue
+        }
+        if {$layer0 eq "M5"} { dict lappend branches "$x0 $y0" [list $layer1 $amps] }
+        if {$layer1 eq "M5"} { dict lappend branches "$x1 $y1" [list $layer0 $amps] }
+    }
+    close $handle
+
+    set worst [dict create]
+    dict for {x nodes} $pieces {
+        if {![dict exists $strap_widths $x]} continue
+        set width [dict get $strap_widths $x]
+        set ys [lsort -real [dict keys $nodes]]
+
+        # each run of joined pieces, south to north
+        set runs {}
+        set run {}
+        foreach y $ys {
+            if {[llength $run] && [lindex [dict get $above "$x [lindex $run end]"] 0] != $y} {
+                error "$current_file: the M5 pieces at x $x overlap at y $y"
+            }
+            lappend run $y
+            if {![dict exists $above "$x $y"]} { lappend runs $run; set run {} }
+        }
+        foreach run $runs {
+            if {[lsearch -exact -not [lmap y $run { macro_at $macro_boxes $x $y }] {}] < 0} continue
+            set count [llength $run]
+            set flow 0.0
+            set potential(0) 0.0
+            for {set i 0} {$i < $count} {incr i} {
+                set y [lindex $run $i]
+                set next 0.0
+                if {$i < $count - 1} { set next [lindex [dict get $above "$x $y"] 1] }
+                set feeds {}
+                set senses {}
+                if {[dict exists $branches "$x $y"]} {
+                    foreach branch [dict get $branches "$x $y"] {
+                        lassign $branch layer amps
+                        lappend feeds $amps
+                        lappend senses [expr {$layer eq "M6" ? $sense : -$sense}]
+                    }
+                }
+                if {[llength $feeds] > 4} { error "$current_file: [llength $feeds] vias at $x $y" }
+
+                # the senses that leave the next piece its current, the expected ones first
+                set best {}
+                set total [expr {abs($flow) + $next}]
+                foreach amps $feeds { set total [expr {$total + $amps}] }
+                for {set flips 0} {$flips < (1 << [llength $feeds])} {incr flips} {
+                    set sum $flow
+                    set index 0
+                    foreach amps $feeds direction $senses {
+                        if {($flips >> $index) & 1} { set direction [expr {-$direction}] }
+                        set sum [expr {$sum + $direction * $amps}]
+                        incr index
+                    }
+                    set mismatch [expr {abs(abs($sum) - $next)}]
+                    if {$best eq "" || $mismatch < [lindex $best 0]} { set best [list $mismatch $sum] }
+                }
+                if {[lindex $best 0] > 2e-3 * $total + 1e-9} {
+                    error [format "%s: the currents at M5 %s %s do not add up (%.3g A off)" $current_file $x $y [lindex $best 0]]
+                }
+                set flow [expr {[lindex $best 1] < 0.0 ? -$next : $next}]
+                if {$i < $count - 1} {
+                    set length [expr {[lindex $run [expr {$i + 1}]] - $y}]
+                    set potential([expr {$i + 1}]) [expr {$potential($i) - $flow * $sheet_resistance * $length / $width}]
+                }
+            }
+
+            # each stripe's via, traced to the M6 strap that feeds it
+            for {set i 0} {$i < $count} {incr i} {
+                set y [lindex $run $i]
+                set layers {}
+                if {[dict exists $branches "$x $y"]} { set layers [lmap branch [dict get $branches "$x $y"] { lindex $branch 0 }] }
+                if {"M4" ni $layers} continue
+                set macro [macro_at $macro_boxes $x $y]
+                if {$macro eq ""} continue
+                set j $i
+                while 1 {
+                    set here [lindex $run $j]
+                    if {[dict exists $branches "$x $here"] && "M6" in [lmap branch [dict get $branches "$x $here"] { lindex $branch 0 }]} break
+                    set step {}
+                    foreach k [list [expr {$j - 1}] [expr {$j + 1}]] {
+                        if {$k < 0 || $k >= $count} continue
+                        if {$sense * ($potential($k) - $potential($j)) > 0.0
+                            && ($step eq "" || $sense * ($potential($k) - $potential($step)) > 0.0)} { set step $k }
+                    }
+                    if {$step eq ""} { error "no M6 strap feeds the M5 strap at $x from $y" }
+                    set j $step
+                }
+                set drop [expr {$sense * ($potential($j) - $potential($i))}]
+                if {![dict exists $worst $macro] || $drop > [lindex [dict get $worst $macro] 0]} {
+                    dict set worst $macro [list $drop $x $y [lindex $run $j]]
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+# static drop of each rail, and with STRAP_DROP=1 the drop along each macro's M5 straps
+set strap_drop [expr {[info exists ::env(STRAP_DROP)] && $::env(STRAP_DROP) eq "1"}]
+set sheet_resistance [[$tech findLayer M5] getResistance]
 set voltage_dir $::env(VOLTAGE_DIR)
 file mkdir $voltage_dir
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results {}
+set notes {}
 set failed 0
 foreach net_name $nets {
     set voltage_file [file join $voltage_dir $net_name.voltage.csv]
-    file delete $voltage_file
-    tee -quiet -variable report [list analyze_power_grid -net $net_name -voltage_file $voltage_file]
+    set current_file [file join $voltage_dir $net_name.current.csv]
+    file delete $voltage_file $current_file
+    set analysis [list analyze_power_grid -net $net_name -voltage_file $voltage_file]
+    if {$strap_drop} { lappend analysis -enable_em -em_outfile $current_file }
+    tee -quiet -variable report $analysis
     puts $report
     if {![regexp {Total power\s*:\s*([0-9.eE+-]+)} $report -> analyzed_power]} { error "no total power in the analysis of $net_name" }
     if {abs($analyzed_power - $total_power) > 0.005 * $total_power} {
@@ -300,11 +439,16 @@ foreach net_name $nets {
     if {[gets $handle] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "unexpected columns in $voltage_file" }
     set worst -1.0
     set rows 0
+    set macro_drops [dict create]
     while {[gets $handle line] >= 0} {
         lassign [split $line ,] name terminal layer x y voltage
         if {![string is double -strict $voltage]} { error "$voltage_file: bad line $line" }
         set drop [expr {$net_name eq "VSS" ? $voltage : $supply - $voltage}]
-        if {$drop > $worst} { set worst $drop; set place [list [string map {\\ {}} $name] $x $y] }
+        set name [string map {\\ {}} $name]
+        if {$drop > $worst} { set worst $drop; set place [list $name $x $y] }
+        if {[dict exists $macro_boxes $name] && (![dict exists $macro_drops $name] || $drop > [dict get $macro_drops $name])} {
+            dict set macro_drops $name $drop
+        }
         incr rows
     }
     close $handle
@@ -326,10 +470,37 @@ foreach net_name $nets {
         lappend results [format "%s %s: worst drop %.2f mV, at most %.2f mV for the SoC's grid, %.2f mA a strap" \
             $verdict $net_name [expr {$worst * 1e3}] $bar [expr {$current * 1e3 / [dict get $strap_count $net_name]}]]
     }
+
+    # each macro's drop and the part of it along its own M5 strap, worst macro first
+    if {$strap_drop} {
+        if {[dict size $macro_drops] != $macros} { error "$voltage_file gives [dict size $macro_drops] of the $macros macros" }
+        set widths [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} continue
+                dict set widths [format %.4f [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]] [expr {double([$box getDX]) / $microns}]
+            }
+        }
+        set sense [expr {[[$block findNet $net_name] getSigType] eq "GROUND" ? -1 : 1}]
+        set along [strap_drops $current_file $sense $macro_boxes $widths $sheet_resistance]
+        set lines {}
+        foreach {name drop} [lsort -stride 2 -index 1 -real -decreasing $macro_drops] {
+            if {![dict exists $along $name]} { error "no M5 strap of $name carries a stripe's current" }
+            lassign [dict get $along $name] strap x y junction
+            lappend lines [format "%s %.2f %.2f %.3f %.3f %.3f" $name [expr {$drop * 1e3}] [expr {$strap * 1e3}] $x $y $junction]
+        }
+        set handle [open [file join $voltage_dir $net_name.macros.txt] w]
+        puts $handle "macro drop_mV strap_mV strap_x_um stripe_y_um m6_y_um"
+        puts $handle [join $lines \n]
+        close $handle
+        lassign [lindex $lines 0] name drop strap x y junction
+        lappend notes [format "%s: worst macro %s, %.2f mV, of which %.2f mV (%.0f%%) along its M5 strap at x %.3f from the stripe at y %.3f to the M6 strap at y %.3f" \
+            $net_name $name $drop $strap [expr {100.0 * $strap / $drop}] $x $y $junction]
+    }
 }
 
 set handle [open $::env(REPORT_FILE) w]
-foreach line [concat $results [list "[expr {[llength $results] - $failed}] passed, $failed failed"]] {
+foreach line [concat $results $notes [list "[expr {[llength $results] - $failed}] passed, $failed failed"]] {
     puts $line
     puts $handle $line
 }
