@@ -463,6 +463,16 @@ BENCH_SELFTEST_DIR = $(BUILD)/selftest/bench
 bench-selftest:
 	python3 tests/bench_selftest.py --build $(BENCH_SELFTEST_DIR) --jobs 4
 
+# the random run at seeds 1 to 64 on the RTL in the four-state simulator, one run at a time, then in the two-state build
+# of bench-selftest on the RTL and on the stand-in (with the stand-in's other runs), eight at a time; outside CI. The
+# table goes to $(BENCH_SEEDS_DIR)/seeds.txt
+.PHONY: bench-seeds
+BENCH_SEEDS_DIR = $(BUILD)/bench_seeds
+
+bench-seeds:
+	python3 tests/bench_seeds.py --build $(BENCH_SEEDS_DIR) --jobs 8 \
+	    --sim "$(call SIM_RUN,pungwe_seq_tb,,$(SETTING_BENCH) $(RTL_FILES))"
+
 # sign-off: the whole run, and the timing groups alone between layouts. Both read the files that the
 # configuration names under build/, so they judge the default build folder
 # the sign-off command, then the project's own checks of what it does not measure; both always run

@@ -206,14 +206,17 @@ register         width  reset    meaning
 
 ``issue`` has one field, ``single`` (bit 0), for bring-up and as a fallback where the array's handling of pairs is to
 be avoided. A packet of kind 2 writes it with bit 0 of its scalar operand and ignores the other bits. Release 1.3 and
-earlier have no such register, and there kind 2 has no effect. The rule, stated at the ports:
+earlier have no such register, and there kind 2 has no effect. The rules, stated at the ports:
 
 * A micro-op is bound to leave the east port alone, on lane 0 with ``uop_valid[1]`` low in its transfer, when its
   instruction follows, in program order, a packet that writes ``single`` = 1, and before the micro-op left neither a
   later packet that writes ``single`` = 0 was accepted at the west port nor ``rst_n`` was sampled low.
-* A micro-op that this rule does not bind may leave alone or in a pair. The register acts at the issue decision, so
-  micro-ops of instructions older than a packet that writes 1, and still in the block, may split, and micro-ops near a
-  packet that writes 0 may pair as soon as it is applied.
+* A micro-op of an instruction that follows, in program order, a packet that writes ``single`` = 0 leaves exactly
+  as after a reset, in pairs when the east port allows, unless a later packet that writes 1 was accepted before it
+  left. The latencies and the rate of `Latency and throughput`_ for ``single`` = 0 hold for such micro-ops.
+* A micro-op that neither of these rules binds may leave alone or in a pair. The register acts at the issue decision,
+  so micro-ops of instructions older than a packet that writes 1, and still in the block, may split, and micro-ops
+  near a packet that writes 0 may pair as soon as it is applied.
 * While no packet that writes 1 has been accepted since the last reset, the block behaves as release 1.3 in every
   cycle.
 

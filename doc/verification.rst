@@ -117,7 +117,8 @@ unknown values                           after the first reset no control output
 bench rules                              the rules of the cluster and the array are asserted on the bench's own
                                          stimulus, including ``rst_n`` rising with an earlier completion still due,
                                          ``rst_n`` low for fewer than four edges, one tag on both completion lanes
-                                         and a tag that no micro-op taken since the reset carried
+                                         and a tag that no micro-op taken since the reset carried; no new
+                                         instruction on the sequence tag of one still held
 watchdog                                 a run ends with ``BENCH FAIL`` after 20,000 edges, and every wait for an
                                          idle block has its own limit
 ======================================== ======================================================================
@@ -204,8 +205,11 @@ injected at a time (a wrong mask bit, a skipped tag, a lost or repeated micro-op
 memory-order or a barrier rule broken, a wrong or late reply, ready levels around reset, a changed port under
 back-pressure, a slow wait, leftover hazard state, an unknown output), and the bench-rule assertions against copies of
 the bench with one rule broken. The stand-in is kept in ``tests/standin/``, and ``make bench-selftest`` builds the
-bench against it, runs every run clean and with each of its 43 faults, and runs ten copies of the bench with one rule
-broken each. It requires every fault and every copy to fail at least one run, and it runs in CI. The ordering cases and the back-pressure
+bench against it, runs every run clean and with each of its 45 faults, and runs ten copies of the bench with one rule
+broken each. It requires every fault and every copy to fail at least one run, and it runs in CI. It also runs every
+run with the stand-in's legal variant ``fast``, which must pass them all, and the memory run on a copy of the bench
+with the held-tag weakness of release 1.5 put back, which the plain stand-in must pass and the variant ``fast`` fail
+(`Testbench changes of release 1.7`_). The ordering cases and the back-pressure
 bound were seen to fail on mutants of the ordering unit in the sign-off mutant run: a barrier wait set on the edge at
 which that barrier closes, an entry written without its barrier wait, neighbouring granules of the two slots of a
 transfer missed, and an entry that stays valid.
@@ -252,25 +256,12 @@ before the first reset acts: from an all-ones start the assertion ``credit_bound
 edge. No run of the sign-off has met it so far.
 
 Since release 1.5 the stand-in leaves bound micro-ops alone (with the fault ``single``, which pairs them anyway and
-fails 10 of the 12 runs), holds 8 ordering entries as the specification says (it held 16), and keeps a completed
+fails 11 of the 12 runs), holds 8 ordering entries as the specification says (it held 16), and keeps a completed
 micro-op blocking hazards and memory order for 7 more edges, as the RTL does. Making the stand-in pass the bench
-showed two weaknesses of the locked bench, which stay as they are:
-
-* The memory run holds four loads' completions for ever (``free_meets_allocation``), and the later sections restart
-  sequence tags at 1, so a correct block that runs memory traffic faster than the RTL reuses a held tag and never
-  goes idle. The RTL ends about 30 tags short of its held ones.
-* The check that a section took at least one bound micro-op depends on the bench's own draw. A micro-op stays bound
-  only until a later write of 0 is accepted or ``rst_n`` is sampled low, and at seeds that are multiples of 3 the
-  random run holds ``uop_ready`` low for up to 200 edges at a time and resets the block at random. The RTL fails the
-  check at seed 48 in the simulator of the project's runs and at seeds 6 and 48 in the two-state build of
-  ``make bench-selftest``, which draws different stimulus from the same seed (seed 6 passes in the simulator with one
-  bound micro-op taken). The sign-off runs neither seed. The traces of the three failing runs were read: each section
-  offered bound micro-ops, and every one lost its binding before the bench took it. Each was presented alone on lane
-  0 while ``uop_ready`` stayed low, released within the 6-edge ingress latency, or still queued behind older
-  micro-ops that were not bound. The RTL never held back a bound micro-op at the front of the east port with
-  ``uop_ready`` high, so the failures are a weakness of the bench and not a fault of the RTL. Not settled: whether a
-  block with fewer hazard waits could have reached a bound micro-op in the second or third bound group of seed 48 in
-  the simulator (edges 4500 to 5126). The bench and the RTL are unchanged.
+showed two weaknesses of release 1.5's bench: sequence tags given again after the memory run's wrap cases, on which
+the holds of earlier instructions still stood, and a bound micro-op check that the random draw could leave with
+nothing to check. Release 1.7 fixes both (review items R16-3 and R16-4 of the design review record), as
+`Testbench changes of release 1.7`_ describes.
 
 Figures
 -------
@@ -375,6 +366,14 @@ ordering protocol model, tag wrap           memory            ``ST1`` and ``LD1`
                                                               2\ :sup:`32`, core ops just above (stall) and below
                                                               (no stall); at 2\ :sup:`32` the store waits behind a
                                                               barrier tagged below the wrap
+R16-3 held sequence tags                    memory            no tag given twice after the wrap cases; a new
+                                                              instruction on a held tag fails the run; the
+                                                              stand-in's variant ``fast`` passes every run
+R16-4 bound micro-op in every section       every run but     the stimulus guard until the first bound micro-op;
+                                            workload          random run at seeds 1 to 64 (``make bench-seeds``)
+R16-5 pairs after a write of 0 (R14-4)      every run but     pair probe after the last write of 0 of each
+                                            workload          single-mode section; full rate behind a write of 0
+                                                              in mid-traffic (latency run)
 =========================================== ================= ======================================================
 
 Coverage of the requirements
@@ -482,32 +481,42 @@ still waiting. A check on every micro-op taken at the east port fails a bound mi
 netlists.
 
 Every run but the workload ends with a single-mode section of its own, after its release 1.3 part, so that no write
-of 1 comes before any existing check. Each section fails if no bound micro-op was taken in it. Bound micro-ops taken,
-from the Verilator runs of the bench:
+of 1 comes before any existing check. Each section fails if no bound micro-op was taken in it, and each ends with a
+write of 0 and a pair probe in an idle block (`Testbench changes of release 1.7`_). Bound micro-ops taken on the RTL
+at seed 1 (seeds 1 to 3 for the random run), in the four-state simulator as ``make setting-mutants`` runs it, and in
+the two-state build (Verilator) of the sign-off's bench check and of ``make bench-selftest``, which draws different
+stimulus from the same seed and gives the same counts in both:
 
-============== ====== =====================================================================================
-run            bound  single-mode cases
-============== ====== =====================================================================================
-workload       0      none; the release 1.3 workload and its figures
-latency        1,385  kinds 3 to 15, writes in both slots, the single-mode latency table and rate, reset
-hazards        80     25 hazard pairs with ``single`` set
-memory         80     ordering stalls on few granules
-barriers       166    a store held by a barrier, random barriers
-tables         479    all tags held, a pair already split for a busy tag, a full queue, a full ordering table
-backpressure   67     writes while ``uop_ready`` is low for up to 200 cycles
-config         253    both slots, two writes in one transfer, behind a full queue, random packets, after reset
-reset          42     three resets in mid-traffic, a write of 1 in the first transfer after reset
-random 1, 2, 3 160,   random writes among random traffic
-               141,
-               18
-============== ====== =====================================================================================
+============== ========== ========= ===================================================================================
+run            four-state two-state single-mode cases
+============== ========== ========= ===================================================================================
+workload       0          0         none; the release 1.3 workload and its figures
+latency        1,385      1,385     kinds 3 to 15, writes in both slots, the single-mode latency table and rate, reset,
+                                    a write of 0 among back-to-back outer products
+hazards        80         80        25 hazard pairs with ``single`` set
+memory         90         87        ordering stalls on few granules
+barriers       17         166       a store held by a barrier, random barriers
+tables         479        479       all tags held, a pair already split for a busy tag, a full queue, a full ordering
+                                    table
+backpressure   164        67        writes while ``uop_ready`` is low for up to 200 cycles
+config         84         79        both slots, two writes in one transfer, behind a full queue, random packets, after
+                                    reset
+reset          114        97        three resets in mid-traffic, a write of 1 in the first transfer after reset
+random 1, 2, 3 91, 110,   160, 141, random writes among random traffic
+               81         25
+============== ========== ========= ===================================================================================
+
+The counts are those of release 1.7's bench. Release 1.5's bench gave the same two-state counts but for memory (80),
+reset (42) and random 3 (18); its table listed 253 for the configuration run, where that bench gives 79.
 
 The latency run measures the single-mode paths in an idle block with ``single`` = 1 (6, 7, 10 and 7 cycles, as the
 specification states) and prints the worst as ``FIGURE single_ingress_latency_cycles`` (10); the rate of one
 micro-op a cycle, counted from an even and an odd start, as ``FIGURE single_outer_products_per_kcycle`` (250). Both
 are goals of signoff/pungwe_seq_single.toml. The release 1.3 figures are measured with ``single`` = 0 as before: 8,
 2 and 500. After a reset the latency run and the reset run send an outer product and require slot 1 at 8 cycles
-again, which shows that the reset cleared the register.
+again, which shows that the reset cleared the register. After a write of 0 every run with a single-mode section does
+the same, and the latency run also requires the rate of release 1.3 once the outer products behind a write of 0 are
+the only ones left (`Testbench changes of release 1.7`_).
 
 ``make single-mutants`` runs the patched bench in the four-state simulator on the patched RTL, where all 12 runs
 must pass, and on copies with one fault of the setting each, where the latency, configuration or reset run must
@@ -521,15 +530,152 @@ that in the four-state simulator they no longer fail at the first edge and the s
 
 Not checked by the single-mode sections:
 
-* That pairs form again after a packet that writes 0: the specification asks it only after a reset, so a block that
-  kept splitting until a reset would pass.
 * A clear accepted, or ``rst_n`` sampled low, at the edge at which a micro-op leaves does not unbind that micro-op.
   A block cannot act within that edge, so this cannot fail a correct block.
 * Whether micro-ops older than a packet that writes 1 split or pair, which the specification leaves free.
 * That the block behaves as release 1.3 in every cycle before a write of 1 beyond what the release 1.3 checks and the
   pairing probes show; it is not compared cycle by cycle.
 * Slot 1 behind an unlisted class in single mode is held to the bound only (7 measured), as the table gives no value.
-* The random run of seed 3 takes 18 bound micro-ops and the back-pressure run 67.
+* In the configuration run's 13 rounds of writes in both slots, each write of 1 is followed within a few edges by a
+  write of 0, which is accepted before any bound micro-op can leave, so these rounds check only that the micro-ops
+  are free to pair. The run's bound micro-ops come from the case behind a full queue and from the random packets.
+* A section's first bound micro-op is kept within reach of the check by the stimulus guard of release 1.7; the
+  random stimulus after it may still unbind the rest, so the counts above vary with the seed (6 to 230 in the random
+  run of seeds 1 to 64 in the four-state simulator).
+
+Testbench changes of release 1.7
+--------------------------------
+
+Release 1.7 changes the bench and the stand-in, not the RTL or the model, and closes review items R16-3 to R16-5 of
+the design review record. Every check is kept at least as strict as it was, and each change was seen to fail once.
+The workload run is unchanged: in the four-state simulator its log and every value change of the block's signals
+(4,047,556 changes of 2,787 signals, compared from a dump of each run) equal those of release 1.5's bench, so its
+figures and its activity for power stand. The latency run still prints 8, 2 and 2, and 10 and 250 in single mode.
+
+Held tags (R16-3)
+~~~~~~~~~~~~~~~~~
+
+A hold is keyed by the sequence tag. The memory run's wrap cases set the tags back to just below 2\ :sup:`31` and
+2\ :sup:`32`, and the sections after them went on from the wrap and gave again tags that the run had given before.
+The holds of ``free_meets_allocation``, which holds four loads for ever and places each completion itself, still
+stood on some of them, so a new instruction on such a tag was held for ever and the block never went idle. The RTL
+ended about 30 tags short of them at seed 1. The bench now works as follows.
+
+* After the wrap cases the sections go on from the tag reached before them, so no tag is given twice in a run.
+* A hold ends when the last micro-op of its instruction is taken. ``free_meets_allocation`` still holds each load
+  until it presents the completion at the edge that it tests.
+* A new instruction may not take the tag of an instruction whose hold still waits, or that is still expected at the
+  east port or in flight. The bench fails the run otherwise, with ``bench: sequence tag ... given to a new instruction
+  while an instruction with that tag is held``. This was seen once, on a copy of the bench without the first two
+  changes, whose memory run stops at tag ``000000bf``.
+
+The stand-in's variant ``fast`` (``+variant=fast``) lets a micro-op that waits for a completion presented at edge *c*
+leave at edge *c* + 2, where the RTL and the plain stand-in take *c* + 8. That is legal, and it runs hazard and
+memory-order waits faster than the RTL. On release 1.5's bench its memory run failed with ``block not idle after 2000
+edges``, with a completion taken at edge 5661 held for ever. On release 1.7's bench it passes every run. ``make
+bench-selftest`` repeats both: the variant over every run, and the memory run on a copy of the bench with the three
+changes taken out, which the plain stand-in passes and the variant fails with that message. Release 1.5's memory run
+fails on the RTL too at seeds 9 and 11 in the four-state simulator, with the same message.
+
+Bound micro-op check (R16-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the start of a single-mode section until its first bound micro-op is taken, and for at most 400 edges after the
+section's first write of 1 is accepted, the random stimulus writes only 1 (it drew 0 one time in four), makes no
+random reset (the random run at seeds that are multiples of 3), and holds ``uop_ready`` low for at most 8 edges at a
+time in the alternating pattern (up to 200 otherwise). The sections' own writes of 0, resets and stopped east ports
+are unchanged, and the bar stays: a section in which no bound micro-op was taken fails. With release 1.5's bench the
+RTL failed the check at seed 48 in the four-state simulator and at seeds 6, 17, 35, 48 and 63 in the two-state build.
+The two-state traces were read with a copy of the bench that prints each write of ``single``, each reset and the
+bound micro-ops waiting. In each run every bound micro-op lost its binding before it reached the east port: to a
+random write of 0 accepted within the ingress latency (seed 48, 22 bound at edge 3360 and released at 3365), to a
+random reset while ``uop_ready`` was held low (seed 6, 27 bound from edge 3504 to a reset at 3581), or to a write of 0
+while they were queued behind older micro-ops that were not bound (seed 17, 31 bound behind about 30 older ones from
+edge 3586 to 3773). The failures came from the bench's draw and not from the RTL. With release 1.7's bench the RTL
+passes at every seed from 1 to 64 in both builds (`Seeds`_). The fault ``single`` still fails
+11 of the 12 runs with ``is bound to leave alone by issue.single and was taken in a pair``.
+
+Pairs after a write of 0 (R16-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (Registers) said that a micro-op that the rule does not bind may leave alone or in a
+pair. That let a block split every micro-op after a write of 0 until a reset, also in an idle block, where the
+latency table for ``single`` = 0 states slot 1 at 8 cycles behind an outer product, which only pairs reach, so the
+two read differently (review item R14-4). The specification now states a second rule: a micro-op of an instruction
+that follows a packet that writes 0 leaves exactly as after a reset, in pairs when the east port allows, unless a
+later packet that writes 1 was accepted before it left, and the latencies and rate for ``single`` = 0 hold for such
+micro-ops. The sentence that gave the freedom now reads "A micro-op that neither of these rules binds may leave alone
+or in a pair", and the list is introduced as "The rules" in place of "The rule". Nothing else of the specification
+changed.
+
+The bench checks the rule in every run that has a single-mode section:
+
+* The pair probe (``{MOPA, MOVA.R}`` into an idle block, latencies 6 and 8 with the outer product in two pairs) now
+  requires the model's ``single`` to be 0, after a reset or after a write of 0, where it required that no write of 1
+  had been accepted since the reset. Its counterpart for single issue requires ``single`` to be 1.
+* Each single-mode section ends with a write of 0 and the pair probe.
+* In the latency run, after the reset probe, outer products are sent back to back for 200 edges with ``single`` set,
+  then one with a write of 0 in slot 1, and more behind it. From the edge after the first micro-op of an instruction
+  behind the write is seen, every micro-op taken is younger than the write, and 1,000 edges from an even and from an
+  odd start must each hold 2,000 outer-product micro-ops, the rate of the specification. On the RTL the write is
+  accepted at edge 5852 and both windows from edge 5912 hold 2,000.
+
+The new stand-in fault ``clearsingle`` keeps the stand-in single after a write of 0 until a reset. It fails 10 of the
+12 runs: the latency run with ``after a write of 0: 1000 and 1000 outer-product micro-ops in 1000 edges, expected
+2000``, and the others with ``after a write of 0: latencies 6 and 10 with 0 pairs, stated 6 and 8``. The workload has
+no write, and in the random run of seed 3 a random reset follows the last write of 1.
+
+Reset run at other seeds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Running the directed runs at seeds 1 to 16 showed a weakness of the reset run's single-mode section. Each of its rounds
+waited at most 300 edges for the random traffic to leave, with completions 5 to 60 cycles late, and then sent the write
+of 1 and four transfers of outer products, or in the third round the write that the reset must discard. At seed 1 in
+the four-state simulator the traffic had not left, so the first reset found one micro-op at the array where the round
+meant the four outer products. At seeds 9, 11 and 16 (5 and 14 with the stimulus guard) a write of 1 still waited on
+the west port, was accepted after the reset and failed the run's own bench checks. A round now waits up to 3,000 edges,
+and the third round also waits for ``in_ready``. In the four-state simulator the rounds' resets at seed 1 now find 5,
+11 and 4 micro-ops at the array, and the run passes at seeds 1 to 24.
+
+Self-test
+~~~~~~~~~
+
+``make bench-selftest`` builds 12 benches, one more than before (the copy with the held tags put back), in three
+rounds of four as before, and each of its 686 runs (660 before) takes about a second. With four jobs it ran in 545 s
+before the changes, with 68 items passed, and in 722 s after them, with 71 items passed, while other work loaded the
+machine: a build took 173 to 216 s against 148 to 171 s before. At the earlier build times it would take about 560 s.
+``make setting-mutants`` passes unchanged with the new bench (every run on the RTL, each of its seven faults failing
+the latency, configuration and reset runs).
+
+Seeds
+~~~~~
+
+``make bench-seeds`` runs the random run at seeds 1 to 64 on the RTL in the four-state simulator, one run at a time,
+and in the two-state build of ``make bench-selftest`` on the RTL and on the stand-in, eight runs at a time, with the
+stand-in's other runs beside them. It writes the table, with the bound micro-ops taken at each seed, to
+build/bench_seeds/seeds.txt and fails when any run fails. It runs outside CI, in about 4 minutes with both
+builds (37 s for the four-state runs).
+
+=========================== ======================== =================== ==============================================
+random run, seeds 1 to 64   release 1.5's bench      release 1.7's bench bound micro-ops taken with release 1.7's bench
+=========================== ======================== =================== ==============================================
+four-state simulator, RTL   63 pass, seed 48 fails   64 pass             fewest 6 (seed 27), median 87, most 230
+two-state build, RTL        59 pass, seeds 6, 17,    64 pass             fewest 2 (seed 63), median 96, most 249
+                            35, 48 and 63 fail
+two-state build, stand-in   not run                  64 pass             fewest 4 (seed 54), median 110, most 249
+=========================== ======================== =================== ==============================================
+
+The stand-in also passes the nine directed runs in the same build. Every failure of release 1.5's bench is the bound
+micro-op check, ``bench: no bound micro-op was taken in the random run``, read in `Bound micro-op check (R16-4)`_.
+
+New weaknesses
+~~~~~~~~~~~~~~
+
+* The configuration run's rounds of writes in both slots take no bound micro-op (`Single-issue setting (release
+  1.4)`_, Not checked by the single-mode sections).
+* The directed runs are run by the sign-off at seed 1 only and are not part of the table. With release 1.7's bench the
+  eight with a single-mode section pass on the RTL in the four-state simulator at seeds 1 to 16, each section taking
+  at least 10 bound micro-ops (the barriers run 17 at seed 1).
 
 Not checked
 -----------

@@ -15,7 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 FAULTS = [
     "backpressure", "barrier", "bogus", "cfgearly", "drop", "dup", "early", "field", "gapready", "hold", "lane1",
     "latency", "liveness", "memorder", "noreply", "order", "ordertable", "ordlate", "ordready", "over64",
-    "readyreset", "readyslow", "resetreply", "single", "spurious", "stale", "tag", "tags63", "throughput", "xout",
+    "readyreset", "readyslow", "resetreply", "single", "clearsingle", "spurious", "stale", "tag", "tags63",
+    "throughput", "xout",
     "rpt_config", "rpt_dropped", "rpt_early", "rpt_hold", "rpt_inflight", "rpt_lane", "rpt_lane0last", "rpt_late",
     "rpt_nolast", "rpt_pairnone", "rpt_reset", "rpt_status", "rpt_tag", "rpt_twolast",
 ]
@@ -70,6 +71,21 @@ CASES = {
         ("if (!tag_taken[cpl_data0[6:0]]) begin",
          "if (0) begin"),
     ]),
+}
+
+
+# legal variants of the stand-in, which must pass every run
+VARIANTS = ["fast"]
+
+# testbench copies that put back a weakness of an earlier bench: the edits, the runs, and the variant of the stand-in
+# that must fail them with the message given, while the plain stand-in passes them
+WEAKNESSES = {
+    # sequence tags restarted after the wrap cases, so that a block faster than the RTL meets a held tag
+    "held_tags": ([
+        ("    seq_next = resume;\n  endtask", "  endtask"),
+        ("if (uop.data[38] && hold_seq.exists(uop.seq))", "if (0)"),
+        ("if (seq_held(transfer.word[s][127:96]))", "if (0)"),
+    ], ["+test=memory"], "fast", "block not idle after"),
 }
 
 
@@ -181,7 +197,7 @@ def main():
         print("verilator not found")
         print("0 passed, 1 failed")
         return 1
-    for part in ("clean", "cases", "logs"):
+    for part in ("clean", "cases", "weaknesses", "logs"):
         shutil.rmtree(folder / part, ignore_errors=True)
 
     # fault list against the stand-in
@@ -220,6 +236,21 @@ def main():
         copy = folder / "cases" / name / "pungwe_seq_tb.sv"
         copy.write_text(text)
         case_files[name] = [copy if path == testbench else path for path in bench_files]
+    weakness_files = {}
+    for name, (edits, _, _, _) in WEAKNESSES.items():
+        text = base
+        for old, new in edits:
+            if text.count(old) != 1:
+                text = None
+                break
+            text = text.replace(old, new)
+        if text is None:
+            report(f"weakness {name}", False, "the text to replace is not found exactly once in the testbench")
+            continue
+        (folder / "weaknesses" / name).mkdir(parents=True, exist_ok=True)
+        copy = folder / "weaknesses" / name / "pungwe_seq_tb.sv"
+        copy.write_text(text)
+        weakness_files[name] = [copy if path == testbench else path for path in bench_files]
 
     # builds
     binaries = {}
@@ -227,6 +258,8 @@ def main():
         work = [pool.submit(build, "clean", folder / "clean", bench_files, standin_files)]
         work += [pool.submit(build, name, folder / "cases" / name, files, standin_files)
                  for name, files in case_files.items()]
+        work += [pool.submit(build, f"weakness {name}", folder / "weaknesses" / name, files, standin_files)
+                 for name, files in weakness_files.items()]
         for done in work:
             name, binary, text = done.result()
             print(f"build {name}: {text}", flush=True)
@@ -273,7 +306,7 @@ def main():
         work = {(name, plusargs): pool.submit(simulate, binary, plusargs,
                                               folder / "logs" / "case" / name / f"{run_name(plusargs)}.log",
                                               timeout, [period])
-                for name, binary in binaries.items() if name != "clean" and binary is not None
+                for name, binary in binaries.items() if name in CASES and binary is not None
                 for plusargs in runs}
         for name in CASES:
             if binaries.get(name) is None:
@@ -294,6 +327,47 @@ def main():
                        + ("" if pattern.match(first) else f"; then {line[:200]}"))
             else:
                 report(f"case {name}", False, f"NOT CAUGHT, no run failed with '{CASES[name][0]}'")
+
+    # variants of the stand-in, each over every run
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        work = {(variant, plusargs): pool.submit(simulate, binaries["clean"], plusargs,
+                                                 folder / "logs" / "variant" / variant / f"{run_name(plusargs)}.log",
+                                                 timeout, [period, f"+variant={variant}"])
+                for variant in VARIANTS for plusargs in runs}
+        for variant in VARIANTS:
+            verdicts = {plusargs: work[(variant, plusargs)].result() for plusargs in runs}
+            failed = [f"{plusargs} {verdicts[plusargs][0]}; {first_error(verdicts[plusargs][1])}" for plusargs in runs
+                      if verdicts[plusargs][0] != "pass"]
+            report(f"variant {variant}", not failed,
+                   f"passed {len(runs)} runs" if not failed else "failed " + "; ".join(failed))
+
+    # weaknesses put back: the plain stand-in passes, the variant fails
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        work = {}
+        for name, (_, weak_runs, variant, _) in WEAKNESSES.items():
+            if binaries.get(f"weakness {name}") is None:
+                continue
+            for plusargs in weak_runs:
+                for kind, extra in (("plain", []), (variant, [f"+variant={variant}"])):
+                    log = folder / "logs" / "weakness" / name / kind / f"{run_name(plusargs)}.log"
+                    work[(name, plusargs, kind)] = pool.submit(simulate, binaries[f"weakness {name}"], plusargs, log,
+                                                               timeout, [period, *extra])
+        for name, (_, weak_runs, variant, message) in WEAKNESSES.items():
+            if binaries.get(f"weakness {name}") is None:
+                continue
+            problems = []
+            lines = []
+            for plusargs in weak_runs:
+                plain, plain_text = work[(name, plusargs, "plain")].result()
+                weak, weak_text = work[(name, plusargs, variant)].result()
+                if plain != "pass":
+                    problems.append(f"{plusargs} {plain} with the plain stand-in; {first_error(plain_text)}")
+                if weak != "fail" or message not in first_error(weak_text):
+                    problems.append(f"{plusargs} {weak} with the {variant} stand-in; {first_error(weak_text)}")
+                else:
+                    lines.append(f"{plusargs} passed with the plain stand-in and failed with the {variant} stand-in; "
+                                 f"{first_error(weak_text)}")
+            report(f"weakness {name}", not problems, "; ".join(problems) if problems else "; ".join(lines))
 
     print(f"run time {time.time() - start:.0f} s")
     print(f"{results.count(True)} passed, {results.count(False)} failed")

@@ -36,10 +36,14 @@ module pungwe_seq (
 );
   // the ordering table of the interface specification
   localparam int ORDER_DEPTH = 8;
-  // a micro-op that waits for a completion at edge c is taken at edge c + 8 at the earliest, as in the RTL
-  localparam int RELEASE_EDGES = 7;
+  // a micro-op that waits for a completion at edge c is taken at edge c + 8 at the earliest, as in the RTL, or with
+  // +variant=fast at edge c + 2, which runs hazard and memory-order waits faster than the RTL
+  localparam int RELEASE_EDGES_RTL = 7;
+  localparam int RELEASE_EDGES_FAST = 0;
 
   string bug;
+  string variant;
+  int release_edges;
   pungwe_seq_model crack;
   logic sync1 = 0;
   logic sync2 = 0;
@@ -86,6 +90,9 @@ module pungwe_seq (
     crack = new();
     if (!$value$plusargs("bug=%s", bug))
       bug = "";
+    if (!$value$plusargs("variant=%s", variant))
+      variant = "";
+    release_edges = variant == "fast" ? RELEASE_EDGES_FAST : RELEASE_EDGES_RTL;
     if (bug == "xout")
       valid_q = 'x;
     for (int i = 0; i < 8; i++) begin
@@ -177,7 +184,7 @@ module pungwe_seq (
     end else begin
       bit port_free;
       // completions
-      while (released.size() != 0 && now >= released[0].complete_edge + RELEASE_EDGES)
+      while (released.size() != 0 && now >= released[0].complete_edge + release_edges)
         void'(released.pop_front());
       for (int lane = 0; lane < 2; lane++)
         if (cpl_valid[lane]) begin
@@ -276,7 +283,8 @@ module pungwe_seq (
             void'(ready_edge.pop_front());
           end
           // issue.single: a bound micro-op leaves alone
-          if (bug != "throughput" && (bug == "single" || !lane0.bound) && crack.pending.size() != 0 &&
+          if (bug != "throughput" && (bug == "single" || !lane0.bound) &&
+              !(bug == "clearsingle" && crack.single_set_since_reset) && crack.pending.size() != 0 &&
               ready_edge[0] <= now && lane0.outer &&
               crack.pending[0].instr == lane0.instr && may_issue(crack.pending[0], lane0)) begin
             data1_q <= issue(crack.pending.pop_front());
