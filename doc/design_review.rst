@@ -489,3 +489,45 @@ the same height (229.446 x 110.700 um), built with ``make LAYOUT=compact`` into 
      - with release 1.5's strap pitch the derivative keeps 21 M9 straps of each net, each carrying about 10.4 mA at the bound against 8.7 mA, and the block's own analysis cannot show it; a block at release 1.5's bar would total about 22.1 mV with the top
      - the block's drop at the bound must stay within 13.8 mV (``VDD``) and 14.3 mV (``VSS``); the integration notes give the strap count, the current per strap and per rail and the top's share, and that a top grid sized for release 1.5 needs about 19% more per strap
      - ``make ir-bound LAYOUT=compact`` (the bar in ``DROP_BAR_MV``) and with ``MACRO_LIMIT_MW=1.41``; doc/integration.rst, Compact layout
+
+Release 1.7: the testbench, the macro current model and the README
+------------------------------------------------------------------
+
+Release 1.6 as built, with its run records and the weaknesses that doc/verification.rst listed, was read against the
+specification and the plan (architecture, Release 1.7). Five items were found; release 1.7 takes all five up and
+changes no layout and no RTL. R14-4 is R16-5 and is closed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R16-1
+     - minor
+     - the README had grown to 420 lines (37 KB) with the history of every release, where the specification asks for a short hand-off page
+     - a README of about 150 lines (what the block is, one picture, the targets against both layouts' figures with their runs, how to build, test and sign off, a line for each release, what is open); the history of releases 1.0 to 1.7 moves to doc/releases.rst
+     - every figure that the README dropped was found in doc/releases.rst or the run record that it cites, by a figure-by-figure comparison of the two READMEs (not kept), which was seen to fail on a copy with one figure removed
+   * - R16-2
+     - serious
+     - the sign-off's drop analysis ties a macro's supply pins in one node; the router's analysis, which feeds each M4 stripe an even share with no tie, read 26.26 and 32.68 mV at the bound on release 1.2's grid and had not been run on a later grid
+     - the second model is run at the bound by ``make ir-stripes`` on both current grids, with the drop along each macro's own M5 strap; no layout change in this release. It reads 14.78 and 18.34 mV (release 1.5) and 14.81 and 18.26 mV (compact) at 1.2 mW a macro, within 3% for the block alone but over the block's bar on ``VSS`` in both layouts and on ``VDD`` in the compact layout; about half of it falls along the M5 strap north of a bank's last M6 strap. Open: a sixth M6 strap pair over each bank is the next release's grid change
+     - ``make ir-stripes`` and ``make ir-stripes-selftest``; runs/r42-macro-current-model.rst; doc/integration.rst (Power, Open points)
+   * - R16-3
+     - serious
+     - the memory run holds four loads' completions for ever, and the sections after its wrap cases gave sequence tags again on which those holds stood, so a correct block faster than the RTL (the stand-in's variant ``fast``) never went idle: ``block not idle after 2000 edges``
+     - the sections after the wrap cases go on from the tag reached before them; a hold ends with its instruction's last micro-op; a new instruction on the tag of one still held fails the run
+     - ``make bench-selftest``: the variant ``fast`` passes every run, and a copy of the bench with the fix taken out fails the memory run with ``fast``; the tag check failed once on a copy without the first two changes (doc/verification.rst, Held tags)
+   * - R16-4
+     - serious
+     - the check that each single-mode section took a bound micro-op failed on the RTL at seed 48 (four-state) and seeds 6, 17, 35, 48 and 63 (two-state), because the random draw wrote 0, reset the block or held ``uop_ready`` low until every bound micro-op had lost its binding
+     - from a section's start until its first bound micro-op is taken, and at most 400 edges after its first write of 1, the random stimulus writes only 1, makes no random reset and holds ``uop_ready`` low for at most 8 edges; the bar is unchanged
+     - ``make bench-seeds``: the random run passes at seeds 1 to 64 in both builds; the stand-in's fault ``single`` still fails 11 of 12 runs (doc/verification.rst, Bound micro-op check, Seeds)
+   * - R16-5
+     - low
+     - the specification let a block split every micro-op after a packet that writes 0 until a reset, even in an idle block, against the latency table for ``single`` = 0, and the bench checked pairs only after a reset (R14-4)
+     - doc/interface.rst (Registers) states that micro-ops after a packet that writes 0 leave as after a reset; every single-mode section ends with a write of 0 and the pair probe, and the latency run measures the full rate behind a write of 0 in mid-traffic
+     - the stand-in's fault ``clearsingle`` fails 10 of 12 runs in ``make bench-selftest`` (doc/verification.rst, Pairs after a write of 0)

@@ -668,6 +668,11 @@ two-state build, stand-in   not run                  64 pass             fewest 
 The stand-in also passes the nine directed runs in the same build. Every failure of release 1.5's bench is the bound
 micro-op check, ``bench: no bound micro-op was taken in the random run``, read in `Bound micro-op check (R16-4)`_.
 
+Seeds 6 and 48 are not in the sign-off's bench list. The sign-off's design check takes at most 12 runs, and
+design.json lists 12; in a copy of the project with both seeds added the check failed with ``bench/runs: 14 runs (at
+most 12)``, although the runs themselves took only about 10 s longer. Replacing two of the 12 would take out of the
+sign-off a run that other items name, so both seeds run in ``make bench-seeds`` alone, outside CI.
+
 New weaknesses
 ~~~~~~~~~~~~~~
 
