@@ -14,10 +14,9 @@ that release; the README gives what is open now.
 Release 1.7
 -----------
 
-Release 1.7 changes no layout and no RTL. Release 1.5's layout and the
-compact layout are those of release 1.6, built from the same sources, and the function is release 1.5's, cycle for
-cycle (architecture, Release 1.7). Its items are the testbench's open weaknesses, the second macro current model and
-the README.
+Release 1.7 is commit ``88c94d3``. It changes no layout and no RTL. Release 1.5's layout and the compact layout are
+those of release 1.6, built from the same sources, and the function is release 1.5's, cycle for cycle (architecture,
+Release 1.7). Its items are the testbench's open weaknesses, the second macro current model and the README.
 
 ============ ================================================================== ==================================
 item         change                                                             result
@@ -41,11 +40,16 @@ R16-5        memory run's held tags, the check of bound micro-ops that failed   
                                                                                 coverage 100%
 ============ ================================================================== ==================================
 
-The release runs follow the release commit: ``make final`` and ``make final LAYOUT=compact`` from a clean checkout
-must give release 1.6's final DEFs byte for byte (``354f8eb2`` and ``b7295442``), ``make signoff`` must sign off both
-layouts with every own check passing, and ``signoff run signoff/pungwe_seq.toml --release`` must pass with nothing
-open. The bench's recorded figures (``bench_cycles`` 2,219 from the workload run, 500, 8, 2 and 2, and 10 and 250 in
-single mode) do not move, since the workload run is unchanged and the latency run prints the same figures.
+The release runs (runs/r43-release-1-7.rst) followed the release commit, in a clean checkout with an empty build
+folder. ``make final`` and ``make final LAYOUT=compact`` gave release 1.6's final DEFs byte for byte (``354f8eb2``
+and ``b7295442``), and the same layout pictures. ``make signoff`` gave ``SIGNOFF PASS pungwe_seq: 30 passed`` and
+``SIGNOFF PASS pungwe_seq_compact: 30 passed``, record 21 of 21 against r33's and r38's rows, with every own check
+that it runs passing (r43), and ``signoff run signoff/pungwe_seq.toml --release`` gave ``SIGNOFF PASS`` with release
+true and nothing not run (r44). The bench's recorded figures (``bench_cycles`` 2,219 from the workload run, 500, 8,
+2 and 2, and 10 and 250 in single mode) did not move, since the workload run is unchanged and the latency run prints
+the same figures, so no record row was renewed. On the same checkout ``make ir-stripes`` gave r42's figures to the
+digit and ``make ir-bound`` passed on both layouts; in another fresh clone of the same commit ``.ci/run`` passed 12
+of 12 and then ``make bench-seeds`` passed every seed.
 
 Open at release 1.7: the second macro current model's miss against the block's bar (R16-2, the row ``ir-stripes`` of
 signoff/pending), the testbench's new weaknesses of doc/verification.rst (the configuration run's rounds of writes

@@ -51,6 +51,9 @@ r40 `r40-release-1-6-clean`_   SIGNOFF PASS   +51.6      0        +3.6 (FF)  0  
 r40 `r40-release-1-6-clean`_   SIGNOFF PASS   +43.8      0        +5.3 (FF)  0        0   10,199
 r41 `r40-release-1-6-clean`_   release        +43.8      0        +5.3 (FF)  0        0   10,199
 r42 `r42-macro-current-model`_ drop, 2 models n/a        n/a      n/a        n/a      n/a n/a
+r43 `r43-release-1-7`_         SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
+r43 `r43-release-1-7`_         SIGNOFF PASS   +43.8      0        +5.3 (FF)  0        0   10,199
+r44 `r43-release-1-7`_         release        +51.6      0        +3.6 (FF)  0        0   10,300
 === ========================== ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -81,3 +84,4 @@ r42 `r42-macro-current-model`_ drop, 2 models n/a        n/a      n/a        n/a
 .. _r39-eco-trial-1-6: r39-eco-trial-1-6.rst
 .. _r40-release-1-6-clean: r40-release-1-6-clean.rst
 .. _r42-macro-current-model: r42-macro-current-model.rst
+.. _r43-release-1-7: r43-release-1-7.rst
