@@ -629,21 +629,29 @@ xcheck:
 	@tail -n 4 $(XCHECK_DIR)/reset_x.log
 	@tail -n 1 $(XCHECK_DIR)/reset_x.log | grep -qx 'xcheck: pass'
 
-# a copy of the RTL whose east output valid keeps its value through reset
+# copies of the RTL in which the east output valid keeps its value through reset, and in which the report valid is
+# clocked by the lane 0 word's gate, which reset leaves shut
 XCHECK_SELFTEST_DIR = $(BUILD)/selftest/xcheck
+
+# $(call xcheck_fault,case,module,output): the reset check on a copy of the RTL with tests/cases/case.sed applied to
+# module, where it must find that output unknown
+define xcheck_fault
+	mkdir -p $(XCHECK_SELFTEST_DIR)/$(1)/rtl
+	cp $(RTL_FILES) $(XCHECK_SELFTEST_DIR)/$(1)/rtl/
+	sed -f tests/cases/$(1).sed rtl/$(2).sv > $(XCHECK_SELFTEST_DIR)/$(1)/rtl/$(2).sv
+	! cmp -s rtl/$(2).sv $(XCHECK_SELFTEST_DIR)/$(1)/rtl/$(2).sv
+	if $(call SIM_RUN,reset_x_tb,,tests/reset_x_tb.sv $(XCHECK_MODELS) $(addprefix $(XCHECK_SELFTEST_DIR)/$(1)/,$(RTL_FILES))) \
+	    > $(XCHECK_SELFTEST_DIR)/$(1)/reset_x.log 2>&1; then \
+	    echo "the reset check passed $(1)"; exit 1; fi
+	grep -m 3 'control output unknown: .* $(3) [01]*x' $(XCHECK_SELFTEST_DIR)/$(1)/reset_x.log
+	grep -x 'unknown control outputs at [1-9][0-9]* edges.*' $(XCHECK_SELFTEST_DIR)/$(1)/reset_x.log
+endef
 
 xcheck-selftest:
 	rm -rf $(XCHECK_SELFTEST_DIR)
-	mkdir -p $(XCHECK_SELFTEST_DIR)/rtl
-	cp $(RTL_FILES) $(XCHECK_SELFTEST_DIR)/rtl/
-	sed -f tests/cases/egress_valid_unreset.sed rtl/seq_egress.sv > $(XCHECK_SELFTEST_DIR)/rtl/seq_egress.sv
-	! cmp -s rtl/seq_egress.sv $(XCHECK_SELFTEST_DIR)/rtl/seq_egress.sv
-	if $(call SIM_RUN,reset_x_tb,,tests/reset_x_tb.sv $(XCHECK_MODELS) $(addprefix $(XCHECK_SELFTEST_DIR)/,$(RTL_FILES))) \
-	    > $(XCHECK_SELFTEST_DIR)/reset_x.log 2>&1; then \
-	    echo "the reset check passed an RTL with a valid flop left unreset"; exit 1; fi
-	grep -m 3 'control output unknown' $(XCHECK_SELFTEST_DIR)/reset_x.log
-	grep -x 'unknown control outputs at [1-9][0-9]* edges.*' $(XCHECK_SELFTEST_DIR)/reset_x.log
-	@echo "the reset check failed on a valid flop left unreset, as it must"
+	$(call xcheck_fault,egress_valid_unreset,seq_egress,uop_valid)
+	$(call xcheck_fault,report_valid_gated,seq_report,in_cpl_valid)
+	@echo "the reset check failed on both valid flops that reset does not clear, as it must"
 
 # the stress bench on the RTL, and on a copy of the RTL with one bit of the first report lane inverted, where it
 # must fail

@@ -460,6 +460,34 @@ self-test allows those at that edge alone.
 signoff/pungwe_seq_stress.toml names it through tb/stress/pungwe_seq_stress.json, a copy of design.json with the
 bench replaced, which must follow any change of design.json's list of RTL files.
 
+Four-state reset check
+----------------------
+
+tests/reset_x_tb.sv runs the RTL in the four-state simulator from a state in which every register and input is
+unknown. ``rst_n`` is unknown for two edges and low for six. A short program then runs for 240 edges, with
+``uop_ready`` low at first: two configuration packets, an outer product, five slice operations, two pairs of core
+requests and one barrier. The array model takes every micro-op and presents its completion four edges later, with a
+known status, and leaves the completion words unknown on a lane without ``cpl_valid``. At every edge from edge *a* + 2
+the check requires known values on ``in_ready``, ``ord_ready``, ``ord_rsp_valid``, ``ord_rsp_stall``, ``uop_valid``,
+``in_cpl_valid`` and ``scan_out``, on each ``uop_data`` word whose lane of ``uop_valid`` is high, and on each
+``in_cpl_data`` word whose lane of ``in_cpl_valid`` is high. A run with fewer than 9 micro-ops taken, 2 replies or 9
+reports fails. ``make xcheck`` runs it on the RTL and prints::
+
+    reset: edge a 2, edge b 8; outputs checked at 244 edges from edge a+2
+    traffic: 9 micro-ops taken of 9, 4 replies (1 stalls), 9 reports of 9 (6 with last)
+    unknown control outputs at 0 edges, unknown micro-op or report data under a valid at 0 edges
+    xcheck: pass
+
+``make xcheck-selftest`` runs it on two copies of the RTL, and each must fail with its output unknown. In the first the
+east output valid keeps its value in reset (``uop_valid`` unknown at 21 edges). In the second the report valid is
+clocked by the gate of lane 0's report word, which reset leaves shut (``in_cpl_valid`` unknown at 33 edges, from edge
+*a* + 2). The check of the report words failed once on a copy with one word's gate held shut (``report data unknown
+with in_cpl_valid 11``), and the traffic minimum on a copy that loads no report (``too little traffic to judge``).
+
+The check runs on the RTL alone, and no netlist is simulated. In the RTL an ``if`` on the internal reset takes its
+else branch while the reset is still unknown, at edge *a* + 1, and a valid register whose input is known there leaves
+that edge known. A copy of ``seq_report`` whose report valid keeps its value in reset therefore passes the check.
+
 Single-issue setting (release 1.4)
 ----------------------------------
 

@@ -1,13 +1,14 @@
 `timescale 1ns/1ps
 
 module reset_x_tb;
-  localparam real PERIOD_NS = 1.176;
+  localparam real PERIOD_NS = 1.000;
   localparam int UNKNOWN_EDGES = 2;
   localparam int RESET_EDGES = 6;
   localparam int RUN_EDGES = 240;
   localparam int COMPLETION_DELAY = 4;
   localparam int EXPECTED_UOPS = 9;
   localparam int EXPECTED_REPLIES = 2;
+  localparam int EXPECTED_REPORTS = 9;
 
   logic clk;
   logic rst_n;
@@ -42,6 +43,9 @@ module reset_x_tb;
   logic [1:0] cpl_valid;
   logic [95:0] cpl_data0;
   logic [95:0] cpl_data1;
+  wire [1:0] in_cpl_valid;
+  wire [121:0] in_cpl_data0;
+  wire [121:0] in_cpl_data1;
 
   pungwe_seq dut (
     .clk(clk),
@@ -73,7 +77,10 @@ module reset_x_tb;
     .uop_data1(uop_data1),
     .cpl_valid(cpl_valid),
     .cpl_data0(cpl_data0),
-    .cpl_data1(cpl_data1)
+    .cpl_data1(cpl_data1),
+    .in_cpl_valid(in_cpl_valid),
+    .in_cpl_data0(in_cpl_data0),
+    .in_cpl_data1(in_cpl_data1)
   );
 
   initial begin
@@ -90,6 +97,8 @@ module reset_x_tb;
   int checked_edges = 0;
   int uops_taken = 0;
   int replies = 0;
+  int reports = 0;
+  int last_reports = 0;
   int stalls = 0;
   logic [6:0] completion_tag [$];
   int completion_due [$];
@@ -101,17 +110,30 @@ module reset_x_tb;
 
     if (edge_a >= 0 && edge_count >= edge_a + 2) begin
       checked_edges++;
-      if ($isunknown({in_ready, ord_ready, ord_rsp_valid, ord_rsp_stall, uop_valid, scan_out})) begin
+      if ($isunknown({in_ready, ord_ready, ord_rsp_valid, ord_rsp_stall, uop_valid, in_cpl_valid, scan_out})) begin
         unknown_controls++;
         if (unknown_controls <= 10) begin
-          $error("edge %0d (a+%0d): control output unknown: in_ready %b ord_ready %b ord_rsp_valid %b ord_rsp_stall %b uop_valid %b scan_out %b",
-                 edge_count, edge_count - edge_a, in_ready, ord_ready, ord_rsp_valid, ord_rsp_stall, uop_valid, scan_out);
+          $error("edge %0d (a+%0d): control output unknown: in_ready %b ord_ready %b ord_rsp_valid %b ord_rsp_stall %b uop_valid %b in_cpl_valid %b scan_out %b",
+                 edge_count, edge_count - edge_a, in_ready, ord_ready, ord_rsp_valid, ord_rsp_stall, uop_valid,
+                 in_cpl_valid, scan_out);
         end
       end
       if ((uop_valid[0] === 1'b1 && $isunknown(uop_data0)) || (uop_valid[1] === 1'b1 && $isunknown(uop_data1))) begin
         unknown_data++;
         if (unknown_data <= 10) begin
           $error("edge %0d (a+%0d): micro-op data unknown with uop_valid %b", edge_count, edge_count - edge_a, uop_valid);
+        end
+      end
+      if ((in_cpl_valid[0] === 1'b1 && $isunknown(in_cpl_data0)) || (in_cpl_valid[1] === 1'b1 && $isunknown(in_cpl_data1))) begin
+        unknown_data++;
+        if (unknown_data <= 10) begin
+          $error("edge %0d (a+%0d): report data unknown with in_cpl_valid %b", edge_count, edge_count - edge_a, in_cpl_valid);
+        end
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (in_cpl_valid[lane] === 1'b1) begin
+          reports++;
+          if ((lane == 0 ? in_cpl_data0[121] : in_cpl_data1[121]) === 1'b1) last_reports++;
         end
       end
     end
@@ -137,18 +159,19 @@ module reset_x_tb;
     edge_count++;
   end
 
-  // completions go out after the falling edge, at most two an edge, with unknown status bits
+  // completions go out after the falling edge, at most two an edge, with the status known only under a valid,
+  // since the block forwards it to the report unchanged
   always @(negedge clk) begin
     cpl_valid = 2'b00;
     cpl_data0 = 'x;
     cpl_data1 = 'x;
     if (completion_due.size() > 0 && completion_due[0] <= edge_count) begin
       cpl_valid[0] = 1'b1;
-      cpl_data0[6:0] = completion_tag.pop_front();
+      cpl_data0 = {89'(edge_count), completion_tag.pop_front()};
       void'(completion_due.pop_front());
       if (completion_due.size() > 0 && completion_due[0] <= edge_count) begin
         cpl_valid[1] = 1'b1;
-        cpl_data1[6:0] = completion_tag.pop_front();
+        cpl_data1 = {~89'(edge_count), completion_tag.pop_front()};
         void'(completion_due.pop_front());
       end
     end
@@ -277,13 +300,15 @@ module reset_x_tb;
     end
 
     $display("reset: edge a %0d, edge b %0d; outputs checked at %0d edges from edge a+2", edge_a, edge_b, checked_edges);
-    $display("traffic: %0d micro-ops taken of %0d, %0d replies (%0d stalls)", uops_taken, EXPECTED_UOPS, replies, stalls);
-    $display("unknown control outputs at %0d edges, unknown micro-op data under a valid at %0d edges", unknown_controls,
-             unknown_data);
-    if (uops_taken < EXPECTED_UOPS || replies < EXPECTED_REPLIES) begin
+    $display("traffic: %0d micro-ops taken of %0d, %0d replies (%0d stalls), %0d reports of %0d (%0d with last)",
+             uops_taken, EXPECTED_UOPS, replies, stalls, reports, EXPECTED_REPORTS, last_reports);
+    $display("unknown control outputs at %0d edges, unknown micro-op or report data under a valid at %0d edges",
+             unknown_controls, unknown_data);
+    if (uops_taken < EXPECTED_UOPS || replies < EXPECTED_REPLIES || reports < EXPECTED_REPORTS) begin
       $error("too little traffic to judge");
     end
-    if (unknown_controls == 0 && unknown_data == 0 && uops_taken >= EXPECTED_UOPS && replies >= EXPECTED_REPLIES) begin
+    if (unknown_controls == 0 && unknown_data == 0 && uops_taken >= EXPECTED_UOPS && replies >= EXPECTED_REPLIES
+        && reports >= EXPECTED_REPORTS) begin
       $display("xcheck: pass");
     end else begin
       $error("xcheck: FAIL");
