@@ -9,7 +9,7 @@ implementation is described in the Pungwe-SEQ plan.
 Clock and reset
 ---------------
 
-Every port is synchronous to the rising edge of ``clk`` (1.176 ns in functional mode). An input is presented at edge
+Every port is synchronous to the rising edge of ``clk`` (1.000 ns in functional mode). An input is presented at edge
 *x* when it holds its value in the cycle before edge *x*, which samples it. ``rst_n`` is active low and synchronous to
 ``clk``. It is the only reset, so the whole block is one reset domain.
 
@@ -125,10 +125,11 @@ with fewer than 2\ :sup:`31` tags outstanding. Tags are distinct, so no streamin
 or with a core operation.
 
 The queue holds 128 instructions, and the ordering table holds 8 outstanding streaming memory instructions (the RTL
-parameter ``ORDER_DEPTH``). ``in_ready`` is high only when the queue and the ordering table each have room for two
-more instructions after the allocations already under way, so it falls with 7 or 8 streaming memory instructions
-outstanding. It is also high in an idle block out of reset, so the cluster sees no back-pressure unless the queue
-or the table is full.
+parameter ``ORDER_DEPTH``). ``in_ready`` is high only when the queue and the ordering table each have room for two more
+instructions after the allocations already under way, so it falls with 7 or 8 streaming memory instructions outstanding.
+An ordering entry counts as free for ``in_ready`` from the cycle after edge *c* + 4, where *c* is the edge that presents
+its micro-op's completion. It is also high in an idle block out of reset, so the cluster sees no back-pressure unless
+the queue or the table is full.
 
 Instructions
 ------------
@@ -209,8 +210,9 @@ be avoided. A packet of kind 2 writes it with bit 0 of its scalar operand and ig
 earlier have no such register, and there kind 2 has no effect. The rules, stated at the ports:
 
 * A micro-op is bound to leave the east port alone, on lane 0 with ``uop_valid[1]`` low in its transfer, when its
-  instruction follows, in program order, a packet that writes ``single`` = 1, and before the micro-op left neither a
-  later packet that writes ``single`` = 0 was accepted at the west port nor ``rst_n`` was sampled low.
+  instruction follows, in program order, a packet that writes ``single`` = 1, and neither a later packet that
+  writes ``single`` = 0 was accepted at the west port nor ``rst_n`` was sampled low at an edge before the one that
+  takes the micro-op.
 * A micro-op of an instruction that follows, in program order, a packet that writes ``single`` = 0 leaves exactly
   as after a reset, in pairs when the east port allows, unless a later packet that writes 1 was accepted before it
   left. The latencies and the rate of `Latency and throughput`_ for ``single`` = 0 hold for such micro-ops.
@@ -235,16 +237,22 @@ ZA is 64 rows of 64 bytes. Element *i* of a vector of element size *E* is govern
 * The 32-bit tile *t* of an outer product holds rows 4 *i* + *t* (tile row *i*, 0 to 15) and the column elements
   *c* = 0 to 15 at bytes 4 *c* to 4 *c* + 3.
 
-The active elements of a slice instruction are those whose bit in ``Pg`` is set. For an outer product, tile row *i* is
-active when the row predicate selects it and column *c* is active when the column predicate selects it:
+The active elements of a slice instruction are those whose bit in ``Pg`` is set.
 
-======== =============================================
-kind     row *i* active (column *c* alike with ``Pm``)
-======== =============================================
-FP32     ``Pn[4i]``
-BF16     ``Pn[4i]`` or ``Pn[4i+2]``
-INT8     any of ``Pn[4i]`` to ``Pn[4i+3]``
-======== =============================================
+An outer product reads ``Zn`` and ``Zm`` in source elements of *S* bytes: 4 for FP32, 2 for BF16 and 1 for INT8. Source
+element *m* of ``Zn`` is active when bit *m* · *S* of ``Pn`` is set, and of ``Zm`` when that bit of ``Pm`` is, and an
+inactive source element counts as zero (Arm SME, FMOPA, BFMOPA, SMOPA and UMOPA, 32-bit tile variants). Tile row *i*
+takes bytes 4 *i* to 4 *i* + 3 of ``Zn`` and column *c* bytes 4 *c* to 4 *c* + 3 of ``Zm``, so tile element (*i*, *c*)
+adds product *p*, for *p* = 0 to 4 / *S* − 1, only when both of its source elements are active. A tile row or column
+is active when any of its source elements is:
+
+======== ================================================== =========================================
+kind     product *p* of element (*i*, *c*) added when       tile row *i* active (column *c* alike)
+======== ================================================== =========================================
+FP32     ``Pn[4i]`` and ``Pm[4c]``                          ``Pn[4i]``
+BF16     ``Pn[4i+2p]`` and ``Pm[4c+2p]``, *p* = 0, 1        ``Pn[4i]`` or ``Pn[4i+2]``
+INT8     ``Pn[4i+p]`` and ``Pm[4c+p]``, *p* = 0 to 3        any of ``Pn[4i]`` to ``Pn[4i+3]``
+======== ================================================== =========================================
 
 Micro-ops
 ---------
@@ -261,7 +269,7 @@ bits      field of ``uop_data``
 11:10     outer-product kind; 0 for slice micro-ops
 13:12     element size; 2 for outer products
 16:14     tile (masked as in the instruction)
-17        vertical
+17        vertical; 0 for outer products
 23:18     slice index (masked); 0 for outer products
 28:24     ``Zn`` for outer products, ``Zt`` for slice micro-ops
 33:29     ``Zm`` for outer products; 0 for slice micro-ops
@@ -269,13 +277,17 @@ bits      field of ``uop_data``
 38        last micro-op of its instruction
 49:39     ``ctl`` at decode
 113:50    mask (below)
-177:114   scalar operand of the instruction
+177:114   scalar operand of the instruction for slice micro-ops; row mask (below) for outer products
 179:178   row group *k* of an outer product; 0 for slice micro-ops
 ========= ===========================================================================================
 
-The mask is, for an outer product, the active columns expanded to bytes (bit *b* is set when column *b* / 4 is active);
-for a horizontal slice, the active elements expanded to bytes of the row; for a vertical slice, the rows that hold
-active elements (bit *r* for ZA row *r*).
+An outer product's column mask (bits 113:50) and row mask (bits 177:114) are ``Pm`` and ``Pn`` expanded by the source
+size *S* (`ZA geometry`_): bit *b* is ``Pm[b − b mod S]``, and ``Pn[b − b mod S]`` in the row mask, so it is set when
+source byte *b* lies in an active source element. All four micro-ops of an outer product carry the whole row mask, of
+which row group *k* uses bits 16 *k* to 16 *k* + 15. The mask of a slice micro-op is, for a horizontal slice, the active
+elements expanded to bytes of the row, and for a vertical slice the rows that hold active elements (bit *r* for ZA row
+*r*). For ``LD1`` it gives the elements that take memory data, and the array writes zero to the other elements of the
+slice.
 
 Tags are allocated in issue order, consecutively modulo 128, starting at 0 after reset. At most 64 micro-ops are in
 flight: a tag is not allocated while the tag 64 below it (modulo 128) has not completed.
@@ -286,8 +298,8 @@ Completions
 The array returns exactly one completion for every micro-op taken at the east port, at least one cycle after it was
 taken, in any order. A completion names the micro-op by its tag. A tag is in flight from the edge that takes its
 micro-op at the east port until the edge that presents its completion. A completion whose tag is not in flight is
-dropped. The array never presents the tag of a micro-op that has not been taken, and the two lanes never carry the same
-tag at one edge.
+dropped: lane 0 may present a tag that is not in flight, and lane 1 never does. The array never presents the tag of a
+micro-op that has not been taken, and the two lanes never carry the same tag at one edge.
 
 Completion reports
 ------------------
@@ -329,15 +341,15 @@ micro-op      footprint                                                         
 ============= =================================================================== ==========
 outer product all bytes of the four ZA rows of its row group                      read and write
 ``MOVA.W``    the active elements of its slice                                    write
-``LD1``       the active elements of its slice                                    write
+``LD1``       every element of its slice, active or not                           write
 ``MOVA.R``    the active elements of its slice                                    read
 ``ST1``       the active elements of its slice                                    read
 ============= =================================================================== ==========
 
 Two micro-ops conflict when their footprints share a byte and at least one of them writes, except that two outer
 products never conflict, because the array executes outer products in issue order and accumulates in place. A micro-op
-is never taken at the east port at an edge before the completion of every older micro-op that conflicts with it has
-been presented. The block may hold a micro-op longer than this rule needs (it decides some cases per tile), but never
+is taken at the east port only at an edge after the one that presents the completion of every older micro-op that
+conflicts with it. The block may hold a micro-op longer than this rule needs (it decides some cases per tile), but never
 for ever: in a block with no other traffic and ``uop_ready`` high, a waiting micro-op is on the east port within 48
 edges of the completion that frees it.
 
@@ -345,9 +357,10 @@ Memory order
 ------------
 
 A streaming memory micro-op (``LD1``, ``ST1``) covers the 64-byte granules that its 64 bytes touch, one or two. Two
-streaming memory micro-ops overlap when they share a granule. A memory micro-op is never taken at the east port before
-the completion of every older overlapping memory micro-op has been presented, where at least one of the two is
-``ST1``. The array may therefore perform memory micro-ops in any order.
+streaming memory micro-ops overlap when they share a granule. A memory micro-op is taken at the east port only at an
+edge after the one that presents the completion of every older overlapping memory micro-op, where at least one of the
+two is ``ST1``. The block does not order two ``LD1`` that share a granule, so the array performs them so that the
+younger never returns older data than the older; it may perform other memory micro-ops in any order.
 
 A core barrier holds back every streaming memory micro-op whose sequence tag is younger than the barrier's: such a
 micro-op is never taken at the east port at an edge before the one that accepts the barrier's ``ord_bar_close``. Other
@@ -373,8 +386,9 @@ Where requests meet
 case                                                  outcome
 ===================================================== ==============================================================
 both slots of one transfer on one ZA slice            slot 1 is younger and obeys `Hazards`_ against slot 0
-completion and issue on one scoreboard word           the waiting micro-op issues only after the completion; the
-                                                      block keeps the word exact by forwarding
+completion and issue on one scoreboard word           the waiting micro-op is taken only at an edge after the
+                                                      one that presents the completion; the block keeps the
+                                                      word exact by forwarding
 core request and allocation of one ordering entry     the request sees the entry only if the streaming instruction
                                                       was accepted at an earlier edge
 core request and freeing of one ordering entry        the request may see the entry or not within the window of
@@ -382,6 +396,9 @@ core request and freeing of one ordering entry        the request may see the en
 barrier open and streaming instruction in one cycle   the barrier holds that instruction if its tag is older
 barrier close and waiting micro-op in one cycle       the micro-op is released; its order against other micro-ops
                                                       is unchanged
+barrier open and close at one edge                    the close releases the oldest barrier open before that edge,
+                                                      or the new one when none is, so the pair is allowed with four
+                                                      barriers open or with none
 configuration packet against queued instructions      applies to later instructions only (`Instructions`_)
 allocation of a memory instruction and completion of  the completion wins: the new instruction does not wait for
 an older overlapping one in the same cycle            the entry that is freed
@@ -428,6 +445,7 @@ slot 0 to its first micro-op at the east port       6       10
 slot 1, behind a single-micro-op instruction        7       10
 slot 1, behind an outer product                     10      10
 slot 1, behind a configuration packet               7       10
+slot 1, behind an unlisted class                    7       10
 =================================================== ======= =====
 
 With ``uop_ready`` high and no hazards the block sustains one outer product (four micro-ops) every two cycles, and
@@ -438,12 +456,12 @@ Rules the cluster and the array keep
 
 The block relies on these rules, and the testbench asserts them:
 
-* Slot 1 of ``in_valid`` is high only with slot 0, and lane 1 of ``cpl_valid`` never carries a tag already completed.
+* Slot 1 of ``in_valid`` is high only with slot 0.
 * A core operation is presented on the ``ord_`` port no earlier than the cycle after every older streaming memory
   instruction was accepted on the ``in_`` link.
-* A barrier is opened no later than the cycle in which the first younger streaming instruction is accepted. At most
-  four barriers are open at once, and ``ord_bar_close`` is never presented with no barrier open.
-* The array completes every micro-op exactly once, and ``rst_n`` stays low until it has completed or discarded every
-  micro-op issued before the reset.
-* ``rst_n`` stays low for at least four edges, and the two lanes of ``cpl_valid`` never carry the same tag at one
-  edge.
+* A barrier is opened no later than the cycle in which the first younger streaming instruction is accepted. At most four
+  barriers are open at once, and ``ord_bar_close`` is never presented with no barrier open.
+* The array completes every micro-op once, presents a tag that is not in flight on lane 0 only, and ``rst_n`` stays low
+  until it has completed or discarded every micro-op issued before the reset.
+* No streaming memory instruction or core request has a byte above address 2\ :sup:`64` − 1.
+* ``rst_n`` stays low for at least four edges, and the two lanes of ``cpl_valid`` never carry the same tag at one edge.
