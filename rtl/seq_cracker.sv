@@ -39,6 +39,21 @@ module seq_cracker (
     return active;
   endfunction
 
+  // a predicate expanded by element size: byte b takes the bit of its element's first byte, b with its low size bits
+  // cleared (size 0 bytes, 1 halfwords, 2 words, 3 doublewords)
+  function automatic logic [63:0] expand(input logic [63:0] predicate, input logic [1:0] size);
+    logic [63:0] mask;
+    for (int b = 0; b < 64; b++) begin
+      case (size)
+        2'd0: mask[b] = predicate[b];
+        2'd1: mask[b] = predicate[b & ~1];
+        2'd2: mask[b] = predicate[b & ~3];
+        default: mask[b] = predicate[b & ~7];
+      endcase
+    end
+    return mask;
+  endfunction
+
   // decode register
   logic        decode_valid;
   logic        decode_phase;
@@ -194,21 +209,19 @@ module seq_cracker (
   assign column_predicate = predicate[column_select];
   assign row_predicate = predicate[decode_word[23:20]];
 
-  // outer product fields
+  // outer product fields. The row and column masks are the predicates expanded by the source element size: words
+  // for FP32, halfwords for BF16 and bytes for INT8, so that the array sees each source element's predicate
   logic [1:0]  outer_kind;
+  logic [1:0]  source_size;
   logic [15:0] row_active;
-  logic [15:0] column_active;
+  logic [63:0] row_mask;
   logic [63:0] column_mask;
 
   assign outer_kind = decode_word[27:26];
+  assign source_size = (outer_kind == 2'd0) ? 2'd2 : (outer_kind == 2'd1) ? 2'd1 : 2'd0;
   assign row_active = groups_active(row_predicate, outer_kind);
-  assign column_active = groups_active(column_predicate, outer_kind);
-
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      column_mask[b] = column_active[b / 4];
-    end
-  end
+  assign row_mask = expand(row_predicate, source_size);
+  assign column_mask = expand(column_predicate, source_size);
 
   // slice fields, tile and slice index masked by element size
   logic [1:0]  element_size;
@@ -244,14 +257,10 @@ module seq_cracker (
 
   // byte b belongs to element b / E, governed by predicate bit b with its low log2(E) bits cleared;
   // for a vertical slice, bit r is row r, which holds an element of tile t when r mod E is t
+  assign element_mask = expand(column_predicate, element_size);
+
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      case (element_size)
-        2'd0: element_mask[b] = column_predicate[b];
-        2'd1: element_mask[b] = column_predicate[b & ~1];
-        2'd2: element_mask[b] = column_predicate[b & ~3];
-        default: element_mask[b] = column_predicate[b & ~7];
-      endcase
       case (element_size)
         2'd0: slice_mask[b] = element_mask[b];
         2'd1: slice_mask[b] = element_mask[b] & (!vertical || 3'(b & 1) == slice_tile);
@@ -281,7 +290,7 @@ module seq_cracker (
       outer_uop[lane][38] = group == 2'd3;
       outer_uop[lane][49:39] = control;
       outer_uop[lane][113:50] = column_mask;
-      outer_uop[lane][177:114] = scalar;
+      outer_uop[lane][177:114] = row_mask;
       outer_uop[lane][179:178] = group;
     end
 

@@ -155,8 +155,27 @@ module seq_issue #(
   assign look_tile = stage_uop0[16:14];
   assign look_vertical = stage_uop0[17];
   assign look_slice = stage_uop0[23:18];
-  assign look_mask = stage_uop0[113:50];
   assign look_pair_tile = stage_uop1[16:14];
+
+  // hazard footprint. An LD1 sets the inactive elements of its slice to zero, so it writes the whole slice: every byte
+  // of the row of a horizontal slice, every row of the tile of a vertical one. The micro-op's mask, which the array
+  // takes, gives the active elements alone; every other class's footprint is its mask
+  logic [63:0] slice_whole;
+  logic [63:0] hazard_mask;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      case (stage_uop0[13:12])
+        2'd0: slice_whole[b] = 1'b1;
+        2'd1: slice_whole[b] = !stage_uop0[17] || 3'(b & 1) == stage_uop0[16:14];
+        2'd2: slice_whole[b] = !stage_uop0[17] || 3'(b & 3) == stage_uop0[16:14];
+        default: slice_whole[b] = !stage_uop0[17] || 3'(b & 7) == stage_uop0[16:14];
+      endcase
+    end
+  end
+
+  assign hazard_mask = (stage_uop0[9:7] == 3'd4) ? slice_whole : stage_uop0[113:50];
+  assign look_mask = hazard_mask;
 
   // tags and in-flight table
   logic [6:0]  next_tag;
@@ -326,7 +345,7 @@ module seq_issue #(
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      stage_segments[s] = |stage_uop0[50 + 8*s +: 8];
+      stage_segments[s] = |hazard_mask[8*s +: 8];
     end
     for (int e = 0; e < 64; e++) begin
       tag_entry[e] = next_tag[5:0] == 6'(e);
