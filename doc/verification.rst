@@ -54,7 +54,8 @@ two completions are returned per cycle in random order, except that one that is 
 can bind a completion to a lane. Bits 95:7 of both ``cpl_data`` words are random in every cycle, valid or not. While the
 block is in reset, the completions of earlier micro-ops keep coming 5 to 60 cycles late or are discarded, and ``rst_n``
 rises once at most two are left, which are presented at edge *b*. Some runs also present on lane 0 completions for
-tags that are not in flight.
+tags that are not in flight, 20 below the oldest tag in flight, where the block cannot have allocated them, and only
+tags that a micro-op taken since the last reset carried.
 
 Timing convention
 -----------------
@@ -116,9 +117,11 @@ unknown values                           after the first reset no control output
                                          unknown, nor valid data
 bench rules                              the rules of the cluster and the array are asserted on the bench's own
                                          stimulus, including ``rst_n`` rising with an earlier completion still due,
-                                         ``rst_n`` low for fewer than four edges, one tag on both completion lanes
-                                         and a tag that no micro-op taken since the reset carried; no new
-                                         instruction on the sequence tag of one still held
+                                         ``rst_n`` low for fewer than four edges, one tag on both completion lanes,
+                                         a tag that no micro-op taken since the reset carried, a tag not in flight
+                                         on lane 1, and a streaming memory instruction or core request with a byte
+                                         above address 2\ :sup:`64` − 1; no new instruction on the sequence tag of
+                                         one still held
 watchdog                                 a run ends with ``BENCH FAIL`` after 20,000 edges, and every wait for an
                                          idle block has its own limit
 ======================================== ======================================================================
@@ -146,11 +149,16 @@ plusargs                   edges     stimulus and run-specific checks
                                      must equal the stated value (6, 7 behind a single micro-op, a packet or an unlisted
                                      class, 8 behind an outer product), and every report latency 2. Reports must be seen
                                      for sequence tags on both sides of the 2\ :sup:`32` wrap.
-``+test=hazards``          6,400     150 older and younger pairs over every pair of the five micro-op classes, each in
-                                     six geometries (same slice, crossing H and V, different tiles, complementary
-                                     predicates or an empty predicate, different element sizes on one row, random), the
-                                     older held 20 to 70 cycles; both slots of one transfer on one slice; the two-load
-                                     case and the ``ST1`` then ``LD1`` case. Probes after each group.
+``+test=hazards``          9,000     an ``LD1`` with one active element against a ``MOVA.R``, ``ST1`` or ``MOVA.W`` of
+                                     another element of its slice, as the older and as the younger op, in every element
+                                     size and orientation (48 cases, the first the ``LD1`` of byte element 0 of ZA0H.B[5]
+                                     and the ``MOVA.R`` of element 32), the older's completion held 30 cycles; the
+                                     younger must be taken, and only at an edge after the one that presents that
+                                     completion. Then 150 older and younger pairs over every pair of the five micro-op
+                                     classes, each in six geometries (same slice, crossing H and V, different tiles,
+                                     complementary predicates or an empty predicate, different element sizes on one row,
+                                     random), the older held 20 to 70 cycles; both slots of one transfer on one slice;
+                                     the two-load case and the ``ST1`` then ``LD1`` case. Probes after each group.
 ``+test=memory``           5,500     ``LD1`` and ``ST1`` pairs on the same granule, overlapping, adjacent and crossing
                                      addresses with the older held; ``ST1`` to A then ``LD1`` from A; requests in every
                                      cycle around a completion; a request older than the streaming op; the freed middle
@@ -174,10 +182,16 @@ plusargs                   edges     stimulus and run-specific checks
                                      loads with requests against it; probes once every table is empty again.
 ``+test=backpressure``     3,400     outer products and random slice and memory ops with ``uop_ready`` low for 1 to 200
                                      cycles at a time.
-``+test=config``           2,000     packets in slot 1 behind instructions, in slot 0 ahead of them, kinds without
-                                     effect, dropped classes; 160 transfers mixing outer products, packets of every kind
-                                     and unlisted classes, completed in random order after 1 to 16 cycles; packets
-                                     accepted behind a full queue.
+``+test=config``           2,300     source-element predicates of outer products: ``SMOPA``, ``UMOPA`` and ``BFMOPA`` on
+                                     ZA0.S with ``Pn`` = P1 = 1 and ``Pm`` = P2 (2, or 4 for ``BFMOPA``), then with
+                                     ``Pm`` = P3 = 1, one scalar operand for both; the two outer products' micro-ops must
+                                     differ. In these and in 16 outer products of every kind with random predicates,
+                                     every tile element's products and active rows, read from the micro-op's masks, must
+                                     be those of the predicates (interface specification, ZA geometry). Then packets in
+                                     slot 1 behind instructions, in slot 0 ahead of them, kinds without effect, dropped
+                                     classes; 160 transfers mixing outer products, packets of every kind and unlisted
+                                     classes, completed in random order after 1 to 16 cycles; packets accepted behind a
+                                     full queue.
 ``+test=reset``            5,300     resets of the block alone in mid-traffic, with outer products at the array and
                                      requests and barrier events in every cycle from two cycles before ``rst_n`` falls
                                      to five after it rises; late and discarded completions of earlier micro-ops; a
@@ -200,19 +214,26 @@ A probe is a single slice move or outer product sent into an idle block after a 
 within 9 edges. A probe conflicts with what the case touched, so any hazard state left behind by the case (a count, a
 pending write or a tile count that was not cleared) makes the probe wait and fails the run.
 
-Each check was seen to fail once: the block's checks against a behavioural stand-in of the block with one fault
-injected at a time (a wrong mask bit, a skipped tag, a lost or repeated micro-op, an early issue across a hazard, a
-memory-order or a barrier rule broken, a wrong or late reply, ready levels around reset, a changed port under
-back-pressure, a slow wait, leftover hazard state, an unknown output), and the bench-rule assertions against copies of
-the bench with one rule broken. The stand-in is kept in ``tests/standin/``, and ``make bench-selftest`` builds the
-bench against it, runs every run clean and with each of its 45 faults, and runs ten copies of the bench with one rule
-broken each. It requires every fault and every copy to fail at least one run, and it runs in CI. It also runs every
-run with the stand-in's legal variant ``fast``, which must pass them all, and the memory run on a copy of the bench
-with the held-tag weakness of release 1.5 put back, which the plain stand-in must pass and the variant ``fast`` fail
-(`Testbench changes of release 1.7`_). The ordering cases and the back-pressure
-bound were seen to fail on mutants of the ordering unit in the sign-off mutant run: a barrier wait set on the edge at
-which that barrier closes, an entry written without its barrier wait, neighbouring granules of the two slots of a
-transfer missed, and an entry that stays valid.
+Each check was seen to fail once: the block's checks against a behavioural stand-in of the block with one fault injected
+at a time (a wrong mask bit, outer-product masks in whole 4-byte columns with the scalar operand in place of the row
+mask, a skipped tag, a lost or repeated micro-op, an early issue across a hazard, an ``LD1`` ordered by its active
+elements alone, a memory-order or a barrier rule broken, a wrong or late reply, ready levels around reset, a changed
+port under back-pressure, a slow wait, leftover hazard state, an unknown output), and the bench-rule assertions against
+copies of the bench with one rule broken. The stand-in is kept in ``tests/standin/``, and ``make bench-selftest`` builds
+the bench against it, runs every run clean and with each of its 47 faults, and runs 13 copies of the bench with one rule
+broken each. It requires every fault and every copy to fail at least one run, and it runs in CI. It also runs every run
+with the stand-in's legal variant ``fast``, which must pass them all, and the memory run on a copy of the bench with the
+held-tag weakness of release 1.5 put back, which the plain stand-in must pass and the variant ``fast`` fail (`Testbench
+changes of release 1.7`_). The ordering cases and the back-pressure bound were seen to fail on mutants of the ordering
+unit in the sign-off mutant run: a barrier wait set on the edge at which that barrier closes, an entry written without
+its barrier wait, neighbouring granules of the two slots of a transfer missed, and an entry that stays valid.
+
+The stand-in's fault ``outermask`` gives an outer product's column mask in whole 4-byte columns, each active when any
+of its source elements is, and the scalar operand in place of the row mask. It fails every run, first with ``micro-op
+... differs, seen/expected: row mask``, and in the configuration run at the first ``SMOPA`` with ``mask
+000000000000000f/0000000000000002``. The fault ``loadactive`` orders an ``LD1`` by its active elements alone. It fails
+the workload, hazards, barriers, reset and random 1 and 2 runs, the hazards run at its first ``LD1`` case with
+``hazard, tag 1 (class 3, instruction 8) taken while older tag 0 (class 4, taken at 26) has no completion``.
 
 The report checks were seen to fail in the same way, on a stand-in of the report path with one fault at a time, run
 with every entry of the table above:
@@ -398,16 +419,12 @@ Interpretations
 
 Where the interface specification leaves a point open, the bench reads it as follows.
 
-* A micro-op may be taken only at an edge after the one that presents the completion it waits for, and after the one
-  that accepts the barrier's close. A block whose outputs come from registers cannot do better, so the equal edge is
-  treated as a fault.
+* A memory micro-op held by a barrier may be taken only at an edge after the one that accepts the barrier's close. A
+  block whose outputs come from registers cannot do better, so the equal edge is treated as a fault.
 * The block may hold a micro-op while an older micro-op in flight touches the same 64-bit tile (row mod 8), with one of
   the two writing and not both outer products, whatever the predicates. It may hold a slice micro-op while 32 slice
   micro-ops are outstanding. Either wait ends within 48 edges of a completion.
 * Configuration packet bits 23:4 are sent as zero. Bits 3:0 of a ``ctl`` packet are sent at random.
-* Lane 0 of ``cpl_valid`` may carry a tag that is not in flight. The bench picks such tags 20 below the oldest tag in
-  flight, where the block cannot have allocated them, and only tags that a micro-op taken since the last reset
-  carried.
 * An open and a close of barriers in one cycle release the oldest barrier open before that cycle.
 * The ordering table holds eight instructions and ``in_ready`` must leave room for two, so ``in_ready`` counts as
   back-pressure only from 120 instructions in the block or seven outstanding streaming memory instructions. A
@@ -718,5 +735,4 @@ Not checked
 * The depth of the ordering table and the point at which the queue stops taking transfers, beyond the back-pressure
   rule.
 * Latency under load, which has no stated bound.
-* Streaming memory addresses within 64 bytes of the top of the address space.
 * The spare flops not in use, which are in no scan chain and hold their clock and scan enable low.

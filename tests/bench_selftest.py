@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # every fault of the stand-in, which must match the names that its files test for
 FAULTS = [
     "backpressure", "barrier", "bogus", "cfgearly", "drop", "dup", "early", "field", "gapready", "hold", "lane1",
-    "latency", "liveness", "memorder", "noreply", "order", "ordertable", "ordlate", "ordready", "over64",
+    "latency", "liveness", "loadactive", "memorder", "noreply", "order", "ordertable", "ordlate", "ordready",
+    "outermask", "over64",
     "readyreset", "readyslow", "resetreply", "single", "clearsingle", "spurious", "stale", "tag", "tags63",
     "throughput", "xout",
     "rpt_config", "rpt_dropped", "rpt_early", "rpt_hold", "rpt_inflight", "rpt_lane", "rpt_lane0last", "rpt_late",
@@ -70,6 +71,26 @@ CASES = {
     "untaken_tag": ("completion lane %0d names tag %0d, which no micro-op taken since the reset carried", [
         ("if (!tag_taken[cpl_data0[6:0]]) begin",
          "if (0) begin"),
+    ]),
+    "not_in_flight_lane1": ("completion lane 1 names tag %0d, which is not in flight, where only lane 0 may", [
+        ("    // west port: transfers\n",
+         "    if (cpl_bogus[0] && !cpl_valid[1]) begin\n"
+         "      cpl_valid = 2'b10;\n"
+         "      cpl_data1[6:0] = cpl_data0[6:0];\n"
+         "      cpl_bogus[0] = 0;\n"
+         "      cpl_bogus[1] = 1;\n"
+         "    end\n"
+         "    // west port: transfers\n"),
+    ]),
+    "memory_top": ("streaming memory instruction seq %h at address %h has a byte above address 2^64 - 1", [
+        ("      scalar = pool_address(8, chance(50));\n      return encode_slice(pick < 72 ? 4 : 5,",
+         "      scalar = chance(3) ? 64'hffff_ffff_ffff_ffc1 : pool_address(8, chance(50));\n"
+         "      return encode_slice(pick < 72 ? 4 : 5,"),
+    ]),
+    "request_top": ("core request %0d at address %h of %0d bytes has a byte above address 2^64 - 1", [
+        ("      void'(push_request(pool_address(8, chance(50)), random_range(1, 64), chance(50), 0));\n      return;",
+         "      void'(push_request(chance(5) ? '1 : pool_address(8, chance(50)), random_range(2, 64), chance(50), 0));\n"
+         "      return;"),
     ]),
 }
 

@@ -141,6 +141,37 @@ module pungwe_seq (
     return 1;
   endfunction
 
+  // faults in the micro-ops just cracked from word. outermask: an outer product's column mask in whole 4-byte columns,
+  // each active when any of its source elements is, and the scalar operand in place of the row mask. loadactive: an
+  // LD1 ordered by its active elements alone
+  function automatic void crack_fault(int first, logic [127:0] word);
+    for (int i = first; i < crack.pending.size(); i++) begin
+      pungwe_seq_uop uop;
+      uop = crack.pending[i];
+      if (bug == "outermask" && uop.outer) begin
+        for (int b = 0; b < 64; b++)
+          uop.data[50 + b] = pungwe_seq_model::outer_active(uop.data[11:10], crack.pred[word[19:16]], b / 4);
+        uop.data[177:114] = word[95:32];
+      end
+      if (bug == "loadactive" && uop.data[9:7] == 3'd4) begin
+        int size;
+        int tile;
+        int slice;
+        size = 1 << uop.data[13:12];
+        tile = uop.data[16:14];
+        slice = uop.data[23:18];
+        uop.footprint = '0;
+        if (!uop.data[17])
+          uop.footprint[(slice * size + tile) * 64 +: 64] = uop.data[113:50];
+        else
+          for (int r = 0; r < 64; r++)
+            if (uop.data[50 + r])
+              for (int b = 0; b < size; b++)
+                uop.footprint[r * 64 + slice * size + b] = 1;
+      end
+    end
+  endfunction
+
   function automatic logic [179:0] issue(pungwe_seq_uop uop);
     logic [179:0] data;
     data = uop.data;
@@ -242,6 +273,7 @@ module pungwe_seq (
           crack.accept(in_data1, now, 1);
         pending_before = crack.pending.size();
         crack.accept(in_data0, now, 0);
+        crack_fault(pending_before, in_data0);
         base = now + (bug == "latency" ? 9 : 6) + (bug == "stale" && now > 4000 ? 6 : 0);
         slot1_base = base + 1;
         for (int i = pending_before; i < crack.pending.size(); i++) begin
@@ -251,6 +283,7 @@ module pungwe_seq (
         if (in_valid[1] && !(bug == "cfgearly" && in_data1[31:28] == 4'd8)) begin
           pending_before = crack.pending.size();
           crack.accept(in_data1, now, 1);
+          crack_fault(pending_before, in_data1);
           for (int i = pending_before; i < crack.pending.size(); i++)
             ready_edge.push_back(slot1_base + (i - pending_before) / 2);
         end
