@@ -235,8 +235,9 @@ set slvt_limit_pct 35.0
 # layout: release 1.5's outline, or the compact derivative (LAYOUT=compact) of the same netlist, 752 sites narrower at
 # the same height. The macro pairs and channels keep their size, so the cut falls on the west and east zones. They
 # give 304 and 448 sites, which leaves both at one density with the cells that r33 placed in them (51.1% and 51.3%
-# of their rows). The placer's density follows the padded cell area over the free rows, which is 0.687 here against
-# 0.543 in release 1.5's outline, and 0.72 leaves the placer 5% to spread into
+# of their rows). The placer's density follows the padded cell area over the free rows, which is 0.692 here against
+# 0.546 in release 1.5's outline. At 0.72 the bins of the in-flight table and of the report station filled to the
+# target, and global routing left one or two horizontal gcell edges a track over there; 0.70 spreads them
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "release"}]
 if {$layout eq "compact"} {
     set west_cut_sites 304
@@ -245,7 +246,7 @@ if {$layout eq "compact"} {
     set core_width [expr {$core_sites * $site_width}]
     set die_width [expr {$core_width + 2 * $core_margin}]
     set issue_x [expr {$issue_x - $west_cut_sites * $site_width}]
-    set place_density 0.72
+    set place_density 0.70
     # copies of a gate stand at the middle of their registers, and in rows 60% full the copies of neighbouring gates
     # piled up to 15 in 25 um2, where global routing overflowed on M2. Squares of 60 um give fewer copies
     set clone_span 60.0
