@@ -11,6 +11,75 @@ model (timing through the macros, power, IR drop) are estimates.
 The sections give each release as it stood when it was made, newest first. What a section lists as open was open at
 that release; the README gives what is open now.
 
+Release 1.8
+-----------
+
+Release 1.8 is the commit that adds this section. It mends two faults of the function, in the RTL, the reference model and
+doc/interface.rst, and rebuilds both layouts from the mended RTL. It also corrects ten places of the specification,
+makes the four-state reset check judge the completion-report outputs, and measures the bus plan and the scan chains on
+the layouts that ship.
+
+============ ================================================================== ==================================
+item         change                                                             result
+============ ================================================================== ==================================
+masks        an outer product's micro-op carries ``Pm`` and ``Pn`` expanded by  the config run's ``SMOPA``,
+             its source size as column mask (bits 113:50) and row mask (bits    ``UMOPA`` and ``BFMOPA`` pairs
+             177:114), so that BF16 and INT8 predicates reach the array per     give distinct micro-ops; every
+             source element (doc/interface.rst, ZA geometry, Micro-ops)         run fails on release 1.7's RTL
+LD1          an ``LD1`` zeroes the inactive elements of its slice, so its       the hazards run's 48 ``LD1``
+             hazard footprint is the whole slice, in the lookup stage, the      cases pass; with release 1.7's
+             recorded segments and the scoreboard (doc/interface.rst, Hazards)  issue unit they fail
+reset check  ``make xcheck`` judges ``in_cpl_valid`` as a control output and    pass on the RTL; its self-test's
+             each ``in_cpl_data`` word under its lane's valid                   new fault fails
+interface    ten corrections of doc/interface.rst: the period, bit 17, the      text only
+             edge after a completion, ``in_ready`` after a completion, tags not
+             in flight on lane 0, addresses above 2\ :sup:`64` − 1, a barrier
+             open and close at one edge, a row of the ``single`` = 1 table, the
+             first rule of ``single``, two ``LD1`` of one granule
+layouts      both layouts laid out again from the new netlist (50,017 cells);   r45 and r46: ``SIGNOFF PASS``
+             the compact layout at placement density 0.70 (0.72 before), where  with every own check; record
+             0.72 left one or two gcells a track over in global routing         rows renewed
+hand-off     doc/bus_plan.rst and the scan chains of doc/integration.rst        r45 and r46
+             measured on both delivered layouts
+============ ================================================================== ==================================
+
+====================================== ============================== ==============================
+figure                                 release 1.5's layout (r45)     compact layout (r46)
+====================================== ============================== ==============================
+final DEF sha256                       ``9ef14622``                   ``39d07130``
+setup at SS, TNS                       +56.0 ps, 0 (+51.6 in r33)     +35.4 ps, 0 (+43.8 in r38)
+hold at SS, TT, FF (func)              +13.2, +12.2, +4.0 ps          +19.4, +11.7, +3.5 ps
+register skew at SS, TT, FF (own)      33.9, 25.4, 23.2 ps            34.9, 24.9, 20.3 ps
+mean insertion at SS, TT, FF (own)     218.3, 161.1, 129.5 ps         221.7, 163.8, 132.0 ps
+port registers, SRAM pins from mean    16.7, 13.2 ps                  18.3, 10.8 ps
+cells synthesized, registers           50,017, 14,038 (49,172)        50,017, 14,038
+hold buffers after repair, at inputs   2,402, 957 (2,391 in r33)      2,635, 969 (2,484 in r38)
+SLVT share                             3.7% (1.7%)                    2.0% (1.7%)
+power at the workload                  53.74 mW (53.67)               52.80 mW (52.55)
+drop at the workload                   8.31 mV VDD, 8.78 mV VSS       7.97 mV VDD, 8.44 mV VSS
+drop at the stress run                 11.0, 11.3 mV at 139.0 mW      12.4, 13.9 mV at 138.1 mW
+drop at the bound (1.2 mW a macro)     11.14, 10.80 mV at 217.7 mA    11.14, 10.80 mV at 216.4 mA
+the second macro current model         14.78, 18.34 mV                14.81, 18.26 mV
+wire                                   732.0 mm (682.4)               663.4 mm (651.5)
+worst bus stage                        +74.9 ps                       +77.8 ps
+mutants, coverage                      30 of 30, 19 of 20; 100%       30 of 30, 19 of 20; 100%
+====================================== ============================== ==============================
+
+Figures in brackets are release 1.7's (r33, r38). The netlist grows by 845 cells, the masks' expansion and
+multiplexers in the cracker and the hazard mask in the issue unit, and the wire by 7% and 2%. Release 1.5's layout
+keeps every setting; the compact layout's placement density is 0.70. The record rows of both layouts were renewed
+with ``--record`` (runs/signoff.csv). The release runs are in runs/r45-release-1-8.rst: r45 and r46, the whole
+sign-off of each layout with ``--record`` and every own check on the sources of commit ``6077413``, and r47,
+``signoff run signoff/pungwe_seq.toml --release`` on the same build.
+
+Open at release 1.8: the second macro current model's miss (the row ``ir-stripes`` of signoff/pending, figures of
+r45 and r46 equal to r42's), the testbench's weaknesses of doc/verification.rst (and the new ones: only the directed
+``LD1`` cases catch an issue unit that orders ``LD1`` by its active elements, the stand-in shares the reference model,
+a barrier open and close at one edge with none open is taken as a broken rule by the bench's model, which never sends
+it), the four-state reset check's blind spot for a valid that keeps its value through reset, the own bound estimate that
+no longer bounds the stress run (standard cells at the workload's power), the ECO scripts that
+run only on release 1.7's layouts (commit ``312dbe2``), and the items of release 1.7 that the README lists as open.
+
 Release 1.7
 -----------
 

@@ -54,6 +54,9 @@ r42 `r42-macro-current-model`_ drop, 2 models n/a        n/a      n/a        n/a
 r43 `r43-release-1-7`_         SIGNOFF PASS   +51.6      0        +3.6 (FF)  0        0   10,300
 r43 `r43-release-1-7`_         SIGNOFF PASS   +43.8      0        +5.3 (FF)  0        0   10,199
 r44 `r43-release-1-7`_         release        +51.6      0        +3.6 (FF)  0        0   10,300
+r45 `r45-release-1-8`_         SIGNOFF PASS   +56.0      0        +4.0 (FF)  0        0   10,322
+r46 `r45-release-1-8`_         SIGNOFF PASS   +35.4      0        +3.5 (FF)  0        0   10,256
+r47 `r45-release-1-8`_         release        +56.0      0        +4.0 (FF)  0        0   10,322
 === ========================== ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst
@@ -85,3 +88,4 @@ r44 `r43-release-1-7`_         release        +51.6      0        +3.6 (FF)  0  
 .. _r40-release-1-6-clean: r40-release-1-6-clean.rst
 .. _r42-macro-current-model: r42-macro-current-model.rst
 .. _r43-release-1-7: r43-release-1-7.rst
+.. _r45-release-1-8: r45-release-1-8.rst

@@ -6,18 +6,18 @@ pungwe_seq,bench_outer_products_per_kcycle,500
 pungwe_seq,bench_report_latency_cycles,2
 pungwe_seq,bench_single_ingress_latency_cycles,10
 pungwe_seq,bench_single_outer_products_per_kcycle,250
-pungwe_seq,cell_area_um2,10300
+pungwe_seq,cell_area_um2,10322.3
 pungwe_seq,core_area_um2,28268.8
 pungwe_seq,die_area_um2,29895
 pungwe_seq,excepted_endpoints,0
 pungwe_seq,exceptions,1
-pungwe_seq,hold_slack_ns,0.003592
+pungwe_seq,hold_slack_ns,0.004035
 pungwe_seq,period_ns,1
-pungwe_seq,power_mw,53.674
-pungwe_seq,setup_slack_ns,0.051603
-pungwe_seq,synth_cells,49172
-pungwe_seq,timed_endpoints,74750
-pungwe_seq,wire_length_um,682370
+pungwe_seq,power_mw,53.7422
+pungwe_seq,setup_slack_ns,0.056029
+pungwe_seq,synth_cells,49997
+pungwe_seq,timed_endpoints,74591
+pungwe_seq,wire_length_um,731993
 pungwe_seq_compact,bench_cycles,2219
 pungwe_seq_compact,bench_ingress_latency_cycles,8
 pungwe_seq_compact,bench_order_latency_cycles,2
@@ -25,18 +25,18 @@ pungwe_seq_compact,bench_outer_products_per_kcycle,500
 pungwe_seq_compact,bench_report_latency_cycles,2
 pungwe_seq_compact,bench_single_ingress_latency_cycles,10
 pungwe_seq_compact,bench_single_outer_products_per_kcycle,250
-pungwe_seq_compact,cell_area_um2,10198.7
+pungwe_seq_compact,cell_area_um2,10256
 pungwe_seq_compact,core_area_um2,23948.9
 pungwe_seq_compact,die_area_um2,25399.7
 pungwe_seq_compact,excepted_endpoints,0
 pungwe_seq_compact,exceptions,1
-pungwe_seq_compact,hold_slack_ns,0.005309
+pungwe_seq_compact,hold_slack_ns,0.003471
 pungwe_seq_compact,period_ns,1
-pungwe_seq_compact,power_mw,52.5506
-pungwe_seq_compact,setup_slack_ns,0.043836
-pungwe_seq_compact,synth_cells,49172
-pungwe_seq_compact,timed_endpoints,74399
-pungwe_seq_compact,wire_length_um,651469
+pungwe_seq_compact,power_mw,52.7968
+pungwe_seq_compact,setup_slack_ns,0.035406
+pungwe_seq_compact,synth_cells,49997
+pungwe_seq_compact,timed_endpoints,74246
+pungwe_seq_compact,wire_length_um,663383
 pungwe_seq_single,bench_cycles,2219
 pungwe_seq_single,bench_ingress_latency_cycles,8
 pungwe_seq_single,bench_order_latency_cycles,2
