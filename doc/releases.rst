@@ -14,7 +14,7 @@ that release; the README gives what is open now.
 Release 1.8
 -----------
 
-Release 1.8 is the commit that adds this section. It mends two faults of the function, in the RTL, the reference model and
+Release 1.8 is commit ``db58b9a``. It mends two faults of the function, in the RTL, the reference model and
 doc/interface.rst, and rebuilds both layouts from the mended RTL. It also corrects ten places of the specification,
 makes the four-state reset check judge the completion-report outputs, and measures the bus plan and the scan chains on
 the layouts that ship.
@@ -70,7 +70,11 @@ multiplexers in the cracker and the hazard mask in the issue unit, and the wire 
 keeps every setting; the compact layout's placement density is 0.70. The record rows of both layouts were renewed
 with ``--record`` (runs/signoff.csv). The release runs are in runs/r45-release-1-8.rst: r45 and r46, the whole
 sign-off of each layout with ``--record`` and every own check on the sources of commit ``6077413``, and r47,
-``signoff run signoff/pungwe_seq.toml --release`` on the same build.
+``signoff run signoff/pungwe_seq.toml --release`` on the same build. In a clean checkout of ``db58b9a`` with an
+empty build folder, ``make signoff`` rebuilt both layouts from synthesis with r45's and r46's final DEFs and layout
+pictures byte for byte, and gave ``SIGNOFF PASS`` for each (29 passed, record 21 of 21; the lock check has no
+../shared/lock beside a clone elsewhere and is not applicable there) with every own check passed, in 52 minutes;
+``.ci/run`` passed 12 of 12 in another fresh clone with an empty home folder (r48).
 
 Open at release 1.8: the second macro current model's miss (the row ``ir-stripes`` of signoff/pending, figures of
 r45 and r46 equal to r42's), the testbench's weaknesses of doc/verification.rst (and the new ones: only the directed

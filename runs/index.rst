@@ -57,6 +57,8 @@ r44 `r43-release-1-7`_         release        +51.6      0        +3.6 (FF)  0  
 r45 `r45-release-1-8`_         SIGNOFF PASS   +56.0      0        +4.0 (FF)  0        0   10,322
 r46 `r45-release-1-8`_         SIGNOFF PASS   +35.4      0        +3.5 (FF)  0        0   10,256
 r47 `r45-release-1-8`_         release        +56.0      0        +4.0 (FF)  0        0   10,322
+r48 `r45-release-1-8`_         SIGNOFF PASS   +56.0      0        +4.0 (FF)  0        0   10,322
+r48 `r45-release-1-8`_         SIGNOFF PASS   +35.4      0        +3.5 (FF)  0        0   10,256
 === ========================== ============== ========== ======== ========== ======== === =============
 
 .. _r01-trial-synthesis: r01-trial-synthesis.rst

@@ -1,4 +1,4 @@
-r45 to r47: release 1.8, both layouts from the mended RTL
+r45 to r48: release 1.8, both layouts from the mended RTL
 =========================================================
 
 Release 1.8 mends two faults of the function (doc/releases.rst, Release 1.8): the micro-op of an outer product
@@ -109,3 +109,24 @@ r47: release 1.5's layout with ``--release``
 r46: ``SIGNOFF PASS pungwe_seq: 30 passed; not applicable: antenna, rebuilt, levels, faults``, release true, nothing
 not run (report.json: ``not_run`` empty), 26 minutes. Record 21 of 21 against r45's rows; setup +56.0 ps, hold
 +4.0 ps, the same figures as r45. Mutants 30 of 30 and 19 of 20, with the same survivor.
+
+r48: release 1.8 from a clean checkout
+--------------------------------------
+
+Release 1.8 is commit ``db58b9a``, which changes only documents and run records against ``6077413``. It was cloned
+into a fresh folder outside the project's, with an empty build folder, and ``make signoff`` ran there with the
+committed files and the installed tools alone (52 minutes, no error): synthesis, both layouts, their hand-off views,
+the sign-off of each and every own check. The final DEFs and the layout pictures are r45's and r46's byte for byte
+(``9ef14622``, ``39d07130``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pungwe_seq: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pungwe_seq_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed (each layout)
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+
+The lock check compares the project with the folder beside its checkout, which a clone elsewhere does not have; it
+passed in r45, r46 and r47. Every own check of each layout passed (floorplan, spare check, scan shift 16 of 16, reset
+check, clock report, gate enables, SLVT share, bus plan 19 of 19, scan enable, hand-off check, outline, straps, test
+top). In another fresh clone of the same commit, ``.ci/run`` with an empty home folder passed 12 of 12 in 20 minutes.
